@@ -1,0 +1,105 @@
+# Sailboat-ANN search engine, the specification's limits
+kind = "block"
+kit = "asap7"
+
+# About 50,000 placed cells are planned; this ceiling is twice that,
+# because synthesis settings alone move the count by half.
+cells = 100000
+
+# Setup at SS, hold at SS and FF, power and clock slew at TT
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# Static drop is at most 3% per rail at 1.25 times the workload's power.
+# Drop is linear in current, so the bar at the workload's own power is 3 / 1.25.
+[limits]
+ir_drop_pct = 2.4
+
+# Each macro is taken at one access a cycle
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeram7_256x32 = 1.5
+fakeregfile_128x64 = 1.5
+
+# Signals on M1 to M7, M8 and M9 for power
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks by mode
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "mbist"]
+period_ns = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "pclk"
+period_ns = 10.0
+
+[[timing.clock]]
+name = "tck"
+period_ns = 40.0
+
+# Port budgets in the at-speed modes
+[[timing.port]]
+name = "flash_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "code_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "query_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Sustained rates, from the workload run's FIGURE lines
+[[goal]]
+figure = "bench_neighbor_interval_cycles"
+max = 2.0
+
+[[goal]]
+figure = "bench_rerank_interval_cycles"
+max = 16.0
