@@ -1,0 +1,641 @@
+=============================
+Sailboat-ANN search engine
+=============================
+
+Sailboat-ANN is the graph search engine of a computational-storage SSD controller. The host sends one query at
+a time, made of a 128-dimension INT8 vector, an entry node and the product-quantization (PQ) distance tables
+for that vector. The engine walks a graph index whose node records live in flash. It scores every new neighbor
+with PQ distances looked up in on-chip tables, keeps the best candidates in a sorted list, computes the exact
+L2 distance of every node it expands and returns the best 16 of those.
+
+The block is ``ann_engine``, one flat level in ASAP7 at 1.0 GHz with about 50,000 placed cells and 14 SRAM
+macros. Every port, register and data format is given in the interface document. This document describes how
+the engine works and how it is built. Figures that are not yet measured are marked as estimates, and every
+figure that rests on the SRAM macros is an estimate, because the platform gives their timing and power at the
+typical corner only.
+
+
+Search
+======
+
+A search runs in rounds, as DiskANN-style beam search does. The order of every step is fixed by the rounds and
+not by flash or DRAM latency, so the testbench can compare each result exactly with the reference model.
+
+#. A search starts at the last beat of a good query packet while the engine is enabled (``CTRL.ENABLE``). At
+   that cycle the core samples its copy of the configuration: the beam width ``W`` clamped to 1 to 8, the list
+   size ``L`` clamped to 16 to ``CAND_DEPTH``, and ``max_rounds`` with 0 taken as 1. The candidate list and the
+   re-rank list are cleared. The visited filter was cleared during intake, from the header beat on, and its
+   256 clear cycles end long before the last beat.
+#. The entry node is tested and set in the filter (it always passes), scored and inserted. Its code request
+   leaves only now, after the packet has been seen to be good.
+#. A round selects up to ``W`` unexpanded entries among the first ``L`` valid entries of the candidate list,
+   best first, and marks each one expanded. They are issued to flash in that order, and the i-th issue of a
+   round uses slot i. An issue waits until its slot is free, which means that re-rank has read the vector of
+   the slot's previous record and the filter has read all its neighbors.
+#. Records may return in any order but are consumed in issue order. Each vector goes to re-rank and each
+   neighbor ID goes through the filter, one ID a cycle, in record order. Vectors never wait behind the
+   neighbors of earlier records. IDs that pass the filter are scored and their PQ distances inserted.
+#. The next round selects only after every record of the round has had all its neighbors tested and every
+   scored neighbor has been inserted.
+#. The search ends when a round selects nothing or after ``max_rounds`` rounds. When re-rank has finished every
+   vector, the 16-beat result packet is sent, best first. The engine is idle again once the last result beat
+   has been accepted.
+
+Ties are deterministic. An insert whose distance equals existing entries goes after them, an insert that would
+land beyond entry ``CAND_DEPTH`` is dropped, and an insert into a full list pushes out the last entry. The
+top-16 list of re-rank follows the same rules, so equal exact distances keep re-rank order. A Bloom false
+positive skips a node, and the reference model reproduces it because it uses the same hash in the same order.
+
+The filter is a blocked Bloom filter with two bits a key. The 32-bit node ID is hashed as follows (shifts on
+32 bits, bits shifted out are lost)::
+
+    x1 = id ^ (id >> 15)
+    x2 = x1 ^ (x1 << 7)
+    h  = x2 ^ (x2 >> 11)
+    macro = h[0], word = h[8:1], bit_a = h[14:9], bit_b = h[20:15]
+
+A node is new, and passes, if either of its two bits is clear. The test sets both bits. The outcome equals a
+sequential test-and-set in arrival order, the entry first and then the neighbors in record order.
+
+Example
+-------
+
+Take ``W`` = 2, ``L`` = 16 and ``max_rounds`` = 3, with entry node 100. The PQ distances and neighbor lists are
+made up for the example, and an asterisk marks an expanded entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Round
+     - Expanded (slot) and neighbors
+     - Candidate list afterwards (ID, PQ distance)
+   * - start
+     - Entry 100 passes and scores 900
+     - 100 (900)
+   * - 1
+     - 100 (slot 0): 7, 12, 30, all new, scoring 400, 650 and 1200
+     - 7 (400), 12 (650), 100* (900), 30 (1200)
+   * - 2
+     - 7 (slot 0): 100, 12, 41. Only 41 is new and scores 300.
+       12 (slot 1): 7, 41, 55. 41 was set by record 7, so only 55 is new and scores 700.
+     - 41 (300), 7* (400), 12* (650), 55 (700), 100* (900), 30 (1200)
+   * - 3
+     - 41 (slot 0): 7, 12, both visited. 55 (slot 1): 30, 62. 62 is new and scores 800.
+     - 41* (300), 7* (400), 12* (650), 55* (700), 62 (800), 100* (900), 30 (1200)
+
+The search stops after round 3 because ``max_rounds`` is 3, although 62 and 30 are still unexpanded. Re-rank has
+seen the vectors of 100, 7, 12, 41 and 55, in that order. If their exact distances are 15,377, 6,032, 8,900,
+5,210 and 9,004, the result packet carries 41, 7, 12, 55 and 100 in beats 0 to 4, and beats 5 to 15 are all
+ones. Beat 0 is ``64'h0000_145A_0000_0029`` (distance 5,210 in bits 63:32 and ID 41 in bits 31:0).
+
+Record 12 of round 2 shows why records are consumed in issue order. If record 12 had been consumed first, 41
+would have been scored from record 12 instead. The list would be the same here, but with equal distances or
+a Bloom false positive the outcome could differ.
+
+
+Units and rates
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Work and rate
+   * - Query intake
+     - ``query_intake``
+     - AXI4-Stream sink, 128 bits a beat. One header beat, 8 vector beats into the 1,024-bit query register and
+       512 table beats. A table beat carries one word for each of four table SRAMs at one address, so every
+       beat is one write cycle. A query takes 521 cycles at one beat a cycle.
+   * - Fetch and reorder
+     - ``fetch_reorder``
+     - Issues ``{slot, node ID}`` requests, up to 8 in flight. Writes each 256-bit return beat to row
+       ``slot*16 + beat`` of four 128x64 1R1W SRAMs used side by side. A record has 13 beats at most (header,
+       4 vector beats and up to 8 neighbor beats). The read port serves two streams in issue order: vector rows
+       to re-rank, one row every 4 cycles, and neighbor rows to the filter.
+   * - Visited filter
+     - ``visited_filter``
+     - One test a cycle. A miss posts its write-back to a small buffer for its macro, which drains in a cycle
+       when that macro is not read, and reads are forwarded from pending writes. Cleared in 256 cycles.
+   * - PQ scorer
+     - ``pq_scorer``
+     - Requests the 16-byte code of every passed neighbor, up to 36 outstanding. Table SRAM m is read at
+       ``code[2m]`` in one cycle and at ``code[2m+1]`` in the next, so eight lookups a cycle and one neighbor
+       every 2 cycles. The 16 entries sum to a 20-bit distance. From code arrival to candidate insert takes at
+       most 7 cycles.
+   * - Candidate list
+     - ``candidate_list``
+     - ``CAND_DEPTH`` entries in flops, each ``{valid, expanded, distance[19:0], id[31:0]}``, sorted ascending.
+       An insert completes in one cycle: the new distance is compared with every entry and the tail shifts.
+       Selection uses a priority encoder over the unexpanded entries.
+   * - Round control
+     - ``search_ctrl``
+     - Starts the search, runs the rounds and the slot numbering, and starts the result packet.
+   * - Re-rank
+     - ``rerank``
+     - Eight INT8 lanes compute ``(q - x)^2`` over 128 dimensions in 16 cycles into a 23-bit distance, one
+       vector every 16 cycles. Keeps the best 16 ``{distance, id}`` and sends them at the end.
+   * - Memory BIST
+     - ``mbist_ctrl``
+     - One March C- sequencer for all 14 macros in parallel.
+   * - TAP
+     - ``tap_ctrl``
+     - IEEE 1149.1 controller with a 4-bit instruction register.
+   * - APB bank
+     - ``apb_regs``
+     - Control, configuration, status, error flags and performance counters.
+
+Every port is registered at the block edge, and no path from an input port to an output port is
+combinational. Valid/ready ports use skid buffers (``skid_buffer``), so both valid and ready come from flops.
+SRAM outputs are registered before any arithmetic.
+
+The sustained rates are one neighbor scored every 2 cycles and one vector re-ranked every 16. They follow from
+these units as below.
+
+* The scorer needs 2 cycles a neighbor, so it sets the neighbor rate. The filter tests one ID a cycle, so it
+  keeps the scorer busy as long as at most half the neighbors of a record are already visited.
+* The code request loop is the DRAM round trip plus 3 cycles of registers. At 2 cycles a neighbor, 36 credits
+  cover 72 cycles, which is more than a 64-cycle round trip at the pins plus the 3 cycles (67 cycles). With 32
+  credits the same round trip would give 67 / 32 = 2.09 cycles a neighbor.
+* A vector is four 256-bit rows. Eight lanes take 4 cycles a row, so 16 cycles a vector, and the read port
+  gives re-rank one row every 4 cycles.
+
+``CAND_DEPTH`` (default 64, range 48 to 80) sets most of the area but none of the rates. It is set once the first
+synthesis has been counted, to the value that brings the placed design nearest 50,000 cells. The first rough
+count is 3,500 list flops and 12,000 cells in the list, about 10,500 flops in the block and 35,000 to 40,000
+cells out of synthesis.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_table_0`` to ``u_table_7``
+     - ``fakeram7_256x32``, single port
+     - 8.36 x 42.0
+     - PQ tables. SRAM m holds subspace 2m in bits 15:0 and subspace 2m+1 in bits 31:16.
+   * - ``u_reorder_0`` to ``u_reorder_3``
+     - ``fakeregfile_128x64``, 1R1W, write mask tied high
+     - 8.36 x 33.6
+     - Reorder buffer, 8 slots of 16 rows of 256 bits. Bits 64i+63:64i of a row are in ``u_reorder_i``.
+   * - ``u_bloom_0``, ``u_bloom_1``
+     - ``fakeram_256x64``, single port
+     - 16.72 x 42.0
+     - Visited filter, selected by hash bit 0.
+
+All macro pins are on M4 at the west edge of the macro in R0. The platform's behavioural models for
+``fakeregfile_128x64`` and ``fakeram_256x64`` are missing or have the wrong ports, so the project has its own
+models of all three macros with the pins of the platform LEF. Read data is valid in the cycle after the clock
+edge that samples the read.
+
+Each macro is placed inside a wrapper (``sram_256x32``, ``sram_256x64``, ``sram_128x64_1r1w``), and the macro
+inside each wrapper is ``u_macro``. A unit drives enable, write enable, address and write data from registers
+in cycle t, the macro samples them at the end of t, and the read data reach the unit in cycle t+1 through the
+wrapper's test multiplexer. The unit registers them at the end of t+1.
+
+The wrapper contains three pieces of test logic.
+
+* The BIST multiplexer selects the BIST controls instead of the unit's when ``bist_active`` is high. The BIST
+  pins are registered once inside the wrapper, before the multiplexer.
+* A comparator checks the read data against the expected background and sets a sticky fail bit. The wrapper
+  delays ``bist_check`` and ``bist_expect`` to line up with its read data.
+* A scan observe register is loaded at every access with an XOR fold, to the data width, of the macro inputs
+  after the BIST multiplexer. With ``test_mode`` high it drives the read data in place of the macro output, so
+  the read path has a known launch value and the macro input paths are observed in scan.
+
+The BIST writes solid backgrounds, every bit equal to ``bist_data``. In the 128-word wrapper, BIST addresses
+with bit 7 set are ignored.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns (10 ns in shift)
+     - The six units, round control and the BIST. It is the CK of the buffer DRAM's LPDDR5-8000 interface.
+   * - ``pclk``
+     - 10 ns
+     - APB bank, asynchronous to ``clk``
+   * - ``tck``
+     - 40 ns
+     - TAP, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 32 24
+
+   * - Mode
+     - Clocks (ns)
+     - Held by case analysis
+     - Purpose
+   * - ``func``
+     - ``clk`` 1.0, ``pclk`` 10, ``tck`` 40
+     - ``test_mode`` 0, ``scan_en`` 0, BIST off
+     - search
+   * - ``shift``
+     - ``clk`` 10, ``pclk`` 10 (one tester clock), ``tck`` 40
+     - ``test_mode`` 1
+     - scan shift at 100 MHz
+   * - ``capture``
+     - ``clk`` 1.0, ``pclk`` 10, ``tck`` 40
+     - ``test_mode`` 1, ``scan_en`` 0
+     - launch and capture pulses at speed
+   * - ``mbist``
+     - ``clk`` 1.0, ``pclk`` 10, ``tck`` 40
+     - ``test_mode`` 0, ``scan_en`` 0, BIST on
+     - March C- at 1.0 GHz
+
+Every mode defines all three clocks, so no register is left unclocked in any mode. ``scan_en`` is timed only in
+``shift``, at 10 ns.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk``, ``presetn`` for ``pclk`` and ``trst_n`` for
+``tck``. ASAP7 has no scan flop with an asynchronous reset, so the ``clk`` and ``pclk`` domains use synchronous
+resets (``if (!rst_n)`` inside ``always_ff @(posedge clk)``) taken from a reset synchronizer. Datapath registers
+have no reset. With ``test_mode`` high the synchronizers are bypassed and the tester drives the resets directly.
+
+In ``clk`` the synchronizer has three stages. ``port_rst_n`` is the AND of stages 2 and 3 and resets the
+handshake flops (every valid and ready at a port). ``core_rst_n`` is stage 3 and resets everything else. The
+ports therefore enter reset one cycle before the logic behind them and leave it in the same cycle, so no port
+completes a transfer into logic that is already in reset. A synchronous reset needs clock edges, so the
+synchronized reset also forces every root clock gate on, and ``rst_n`` must be held low for at least 8 ``clk``
+cycles.
+
+The TAP is not scanned and resets asynchronously on ``trst_n``, as IEEE 1149.1 requires. The BIST logic in
+``clk`` is reset by ``core_rst_n`` and also by ``trst_n`` through its own reset synchronizer, so that a TAP reset
+aborts a BIST run. With ``test_mode`` high the BIST takes ``rst_n`` in place of ``trst_n``. Otherwise ``trst_n``,
+which is held low through scan test, would keep the BIST flops in reset and their faults would never be
+captured.
+
+A reset of one domain leaves the other two running.
+
+* ``rst_n`` alone abandons any search, query packet and BIST run. The flash back end, the DRAM port, the query
+  source and the result sink share ``rst_n`` at chip level. If one of them did not, a late flash return or code
+  response is dropped and flagged, and a partly received packet is dropped at its ``query_tlast`` and flagged.
+  A result packet cut short by the reset is flagged in the APB bank (``ERROR.RESULT_CUT``). The APB registers
+  keep their values, and the core follows ``CTRL.ENABLE`` again as soon as its synchronizer has settled.
+* ``presetn`` alone returns the registers to their defaults, which clears ``CTRL.ENABLE``. A running search is
+  not stopped and keeps the configuration it started with. The next good packet is accepted but starts no
+  search until software enables the engine again.
+* ``trst_n`` alone aborts a BIST run and returns the macros to the engine. A search is not affected, because a
+  BIST never runs during a search.
+
+The interface document lists what each reset does at each port.
+
+Query framing
+-------------
+
+``query_tlast`` frames the query packet. A packet whose ``tlast`` comes early, or that has no ``tlast`` on its
+521st beat, is dropped up to and including its ``tlast`` and flagged. A dropped packet never starts a search.
+The table words it wrote are garbage, but the next good packet rewrites every one of them before its search can
+start.
+
+
+Crossings
+=========
+
+Crossings are few and slow. Levels cross through two-flop synchronizers (``sync_2ff``), and multi-bit values
+cross through continuous four-phase mirrors in which the data are held while the request is high. A receiver
+in reset loads its edge detector from its synchronizer output and both sides reset to no request, so a reset
+on either side alone never creates a command or a false update. A toggle scheme would fail here, because a
+reset of the sender alone flips the toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``rst_n``
+     - port, ``clk``
+     - Reset synchronizer giving ``port_rst_n`` and ``core_rst_n``
+   * - ``presetn``
+     - port, ``pclk``
+     - Two-flop reset synchronizer
+   * - ``trst_n`` (BIST reset)
+     - port, ``clk``
+     - Two-flop reset synchronizer, replaced by ``rst_n`` in test mode
+   * - ``CTRL.ENABLE``
+     - ``pclk``, ``clk``
+     - Level through a two-flop synchronizer. Being a level and not a command, the enable in the core always
+       follows the register within a few cycles, after a reset of either side alone.
+   * - ``W``, ``L``, ``max_rounds``
+     - ``pclk``, ``clk``
+     - Configuration mirror. The APB side loads a held copy and raises the request, the core captures on the
+       synchronized rising edge and raises the acknowledge, then both fall in turn, and the cycle repeats.
+       The core samples its copy at search start.
+   * - Status, error event counts, counters
+     - ``clk``, ``pclk``
+     - Status mirror, run the same way from a snapshot that the core holds
+   * - ``result_active``, ``rst_n``
+     - ``clk`` and port, ``pclk``
+     - Two-flop synchronizers for ``ERROR.RESULT_CUT``
+   * - BIST start
+     - ``tck``, ``clk``
+     - Four-phase command from the Update-DR of ``MBIST_CTRL``
+   * - BIST done, fail bits
+     - ``clk``, ``tck``
+     - ``done`` through a two-flop synchronizer. The 14 fail bits are held once ``done`` is set, and ``done``
+       qualifies them.
+
+Every error type has a 2-bit wrapping event count in the core, carried by the status mirror. The APB side sets
+the sticky bit of ``ERROR`` when the mirrored count changes. ``RESULT_CUT`` is detected in ``pclk`` itself. It is
+set when ``rst_n`` is seen low while ``result_active`` was seen high in the previous ``pclk`` cycle.
+
+One round of a mirror takes two synchronizer delays in each domain, about 80 ns, so a configuration write
+reaches the core and a counter reaches the APB bank within two rounds, well under 1 us.
+
+
+Clock gating
+============
+
+Each unit has a root clock gate in the top (``clock_gate``, an ``ICGx4_ASAP7_75t_R``): intake, fetch, filter,
+scorer, list (``candidate_list`` and ``search_ctrl``), re-rank and BIST. The SRAM clock pins hang on the gated
+clock of their unit. ``clock_ctrl`` computes the enables from registers and is not gated itself.
+
+The enable of every unit is set while either reset is asserted, or when ``wake`` is set. ``wake`` is set when
+``query_tvalid`` has been seen (registered), the intake is busy, a search runs, a result is being sent, or a
+BIST is pending or running. All units share ``wake`` for now, and finer enables per unit can come later.
+
+The test enable of every gate is ``scan_en``, so every gate is open during shift. The reset synchronizers,
+``clock_ctrl`` and the ``clk`` halves of the synchronizers and mirrors are not gated.
+
+Idle power, with no query in flight and the APB bus alive, must be at most 12% of the standard-cell power at
+full load. In idle only the clock root, the root gates, the wake logic, the synchronizers and the APB bank
+toggle.
+
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide as it is tall, at 54% utilization, counting standard cells, tap
+cells and macros over the core area. It is fixed at RTL freeze from the measured cell area. Until then the
+outline below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um\ :sup:`2`)
+     - Basis
+   * - 10,000 scan flops
+     - 3,600
+     - ``SDFHx1`` is 1.35 x 0.27 um
+   * - 40,000 other cells
+     - 3,200
+     - about 0.08 um\ :sup:`2` each
+   * - Tap cells
+     - 130
+     - one every 25 um in about 455 rows
+   * - 8 x ``fakeram7_256x32``
+     - 2,809
+     - 8.36 x 42.0 um
+   * - 4 x ``fakeregfile_128x64``
+     - 1,124
+     - 8.36 x 33.6 um
+   * - 2 x ``fakeram_256x64``
+     - 1,404
+     - 16.72 x 42.0 um
+   * - Total
+     - 12,270
+     -
+
+At 54% the core needs 12,270 / 0.54 = 22,720 um\ :sup:`2`. A 1.5:1 rectangle of that area is
+sqrt(22,720 / 1.5) = 123 um tall and 185 um wide. With 30,000 other cells the same sum gives about 178 x 119 um,
+so the outline has little margin on the high side of the cell count. Macros take 23% of the core, and the
+standard cells fill about 40% of the rest.
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Tracks (48 nm pitch)
+   * - West
+     - Flash request and return
+     - 328
+     - about 2,560, one pin in 8
+   * - North
+     - DRAM code port
+     - 164
+     - about 3,850
+   * - East
+     - Query and result streams
+     - 198
+     - about 2,560
+   * - South
+     - APB, TAP, scan, clocks and resets
+     - 124
+     - about 3,850
+
+The regions follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - North, centre and east
+     - The eight table SRAMs in four mirrored pairs, pins facing the channel of each pair, in a row along the
+       north edge. The lookup registers and adder tree of the scorer lie beneath them, and the code port
+       registers are at the north edge.
+   * - North-west
+     - The two Bloom SRAMs as a mirrored pair, with the filter logic in their shared channel.
+   * - West
+     - The four reorder SRAMs as a 2 x 2 group, set back from the west edge so that the flash port registers
+       lie between the edge and the macros.
+   * - Centre
+     - Candidate list and round control.
+   * - South-west and south centre
+     - Re-rank lanes, query vector register and top-16 list.
+   * - East
+     - Intake and the result stream registers.
+   * - South
+     - APB bank, TAP, BIST sequencer and the synchronizers. ``clk`` enters at the centre of the south edge.
+
+Macro channels leave room for about five hold buffers on each SRAM input. The scripts find every macro, pin
+group and region by query, with no instance lists typed into them.
+
+
+Clock tree
+==========
+
+``clk`` enters at the south centre and runs a short trunk to a root near the die centre. The root clock gates
+sit at the root, so in idle nothing below them toggles. The trunk and the large buffers use a higher layer.
+
+The insertion delay at the slow corner must be at most 350 ps, to balance with the controller fabric, and the
+skew at most 80 ps. Both are measured by the project's own script over the flops and the macro clock pins.
+Port budgets count from the mean clock arrival at the port registers, so the timing sign-off also holds the
+port registers close to that mean.
+
+
+Power grid and IR drop
+======================
+
+VDD and VSS use followpins on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 under bumps at a
+50 um pitch. The footprint of each bump on the M9 straps is a source for the IR analysis. Signals stay on M1 to
+M7.
+
+The static drop must be at most 3% on each rail at 1.25 times the greater of two powers: sustained search and
+scan shift with random fill. Drop is linear in current, so the limit at the workload's own power is
+3% / 1.25 = 2.4%, which is 16.8 mV at the typical 0.7 V. The analysis runs at the workload's power against
+2.4%. The project's power comparison script finds which of search and shift draws more, and that one is the
+workload for the power and IR checks. This block takes the whole 3%. At chip level the drop of the chip grid
+and package adds to it, so the chip must budget its own share on top.
+
+Each macro is taken at one access a cycle, 2.5 mW for ``fakeram_256x64`` and 1.5 mW for the other two. The 14
+macros draw 2 x 2.5 + 12 x 1.5 = 23 mW, an estimate. The platform Liberty of these fake macros gives about 2.8 mW
+for each clock pin at 1 GHz, so reading it as well would count every macro about three times. The flow therefore
+makes a run-time copy of each macro Liberty without power tables, and each macro counts exactly its stated
+figure. The row of table SRAMs (about 12 mW in 100 x 42 um) is the densest load, so the M8 and M9 straps are
+widest over it.
+
+
+Test
+====
+
+Scan
+----
+
+All ``clk`` and ``pclk`` flops are mux-D scan flops. Synthesis uses ``DFFHQN`` flops, and they are swapped to
+``SDFH`` flops after the floorplan. After the first global placement the flops are stitched into 16 chains by
+location, ``scan_in[i]`` to ``scan_out[i]``, with lengths within 2%. A chain crosses between ``clk`` and
+``pclk`` at most once, through a lockup latch clocked by the launching domain's gated clock and placed beside
+the last flop before the crossing. No chain ends on the first stage of a synchronizer.
+
+The TAP flops are not scanned, and ``trst_n`` holds the TAP in reset during scan test. The BIST flops are
+scanned, and ``rst_n`` controls their reset in test mode. The scan observe register in each SRAM wrapper makes
+the logic on both sides of the 14 macros testable.
+
+Production test is launch-off-capture transition test, as described in "Exploring the Basics of AC Scan"
+(section Two Techniques) and in "Delay Testing". The chains are loaded with slow shift at 100 MHz with
+``scan_en`` high. ``scan_en`` then falls and settles before the first at-speed pulse, so it is never timed at
+speed. Two ``clk`` pulses 1 ns apart launch the transition from the captured state and capture its effect, and
+the chains are unloaded by the next shift. ``test_mode`` stays high throughout, so the reset synchronizers are
+bypassed and the scan observe registers drive the SRAM read data. Paths between ``clk`` and ``pclk`` are
+crossings and are not tested at speed.
+
+The project checks scan with a shift simulation through every chain on the final netlist.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on all 14 macros in parallel. March C- makes 10 operations an address, so the 256-word
+macros take about 2,600 cycles, and with the TAP start and readout a full test takes about 4,300 cycles, within
+the limit of 6,000.
+
+The BIST is started and read through the TAP. An Update-DR of ``MBIST_CTRL`` with bit 0 set sends a start to
+``clk``. The start is held until the engine is idle, and while the BIST runs the intake takes no query. When the
+run ends the done bit and the 14 fail bits are held and read through ``MBIST_STATUS``. A gate-level simulation
+of the BIST on the final netlist must pass.
+
+
+Timing
+======
+
+Every mode is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold,
+with 5% OCV, 30 ps of setup uncertainty and 8 ps of hold uncertainty. The macros have only a typical view, so
+they are derated by 10%, and their figures are estimates.
+
+The logic budget in a 1.0 ns cycle is derived from the ``DFFHQNx1`` figures at the slow corner, with the data
+path derated by 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Setup time of the capturing flop
+     - -15
+   * - Left for the launch path
+     - 955
+   * - Same, before the 5% late derate (955 / 1.05)
+     - 910
+   * - Clock-to-Q of the launching flop
+     - -80
+   * - Left for logic and wires
+     - 830
+
+After the scan swap, ``SDFHx1`` has about 85 ps of clock-to-Q and 35 ps of setup, which takes the budget down to
+about 805 ps. The derivation assumes the launch and capture clocks are balanced. Their uncommon branches are
+derated too, which the placed timing check shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Plan
+   * - Candidate insert
+     - The new ``{distance, id}`` is registered next to the list. Fan-out to ``CAND_DEPTH`` 20-bit comparators,
+       a thermometer edge and a 3:1 multiplexer a bit, about 450 ps.
+   * - Filter forwarding
+     - SRAM read (218 ps plus 10%, an estimate) registered, then two 64:1 bit selects and the compare against
+       pending writes. Both Bloom SRAMs sit around the filter logic.
+   * - Table lookup
+     - Addresses from the code register through the BIST and intake multiplexers to eight SRAMs up to 60 um apart.
+       The data are registered at the scorer before the adder tree.
+   * - Ports
+     - 400 to 550 ps of the cycle are outside the block, so each port meets a flop within a few microns of its
+       pin.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must be within about 5% of
+the period before routing starts.
+
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Figure
+     - Target
+     - Measured by
+   * - ``neighbor_interval_cycles``
+     - at most 2.0
+     - the ``workload`` run
+   * - ``rerank_interval_cycles``
+     - at most 16.0
+     - the ``workload`` run
+
+The ``workload`` testbench run prints both as ``FIGURE`` lines. ``neighbor_interval_cycles`` is the mean number of
+cycles between accepted code responses, from the first scored neighbor of a round to its last, over the rounds
+in which at most half the neighbors are visited. The run prints the visited fraction with it.
+``rerank_interval_cycles`` is the mean number of cycles between re-ranked vectors while at least two completed
+records wait. The DRAM model of the workload run answers with a 64-cycle round trip at the pins. The same run
+gives the switching activity for the power check.
+
+No figure in this document has been measured yet. The outline, cell counts, macro power and every SRAM timing
+figure are estimates until RTL freeze and the first sign-off run.
