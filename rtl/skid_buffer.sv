@@ -40,7 +40,8 @@ module skid_buffer #(
 
   // data path
   always_ff @(posedge clk) begin
-    if (in_take && stalled) begin
+    // Load while the spare is empty, so in_valid drives no enables.
+    if (stalled && !spare_valid) begin
       spare_data <= in_data;
     end
     if (!stalled) begin
