@@ -67,8 +67,9 @@ module query_intake (
     end
   end
 
+  // Load on tready alone, so tvalid drives no enables of the data width.
   always_ff @(posedge clk) begin
-    if (port_take) begin
+    if (query_tready) begin
       beat_data <= query_tdata;
       beat_last <= query_tlast;
     end
