@@ -1,0 +1,32 @@
+// Behavioural model of the fakeram7_256x32 macro: a write replaces the word, a read returns it after the clock edge
+module fakeram7_256x32 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input         clk;
+  input         ce_in;
+  input         we_in;
+  input  [7:0]  addr_in;
+  input  [31:0] wd_in;
+  output [31:0] rd_out;
+
+  reg    [31:0] rd_out;
+  reg    [31:0] memory [0:255];
+
+  // The output holds its last read while the macro is idle or writing.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,149 @@
+// APB register bank. Every output is registered: read data, ready and error are
+// loaded in the setup phase and presented in the access phase, which always
+// completes in one cycle. Status, error counts and counters arrive from the core
+// through the status mirror; a sticky error bit is set when its 2-bit event count
+// moves, and RESULT_CUT is set here when the core reset is seen during a result.
+module apb_regs #(
+  parameter int CAND_DEPTH = 64
+) (
+  input  logic             pclk,
+  input  logic             rst_n,
+  input  logic             apb_psel,
+  input  logic             apb_penable,
+  input  logic             apb_pwrite,
+  input  logic [11:0]      apb_paddr,
+  input  logic [31:0]      apb_pwdata,
+  output logic [31:0]      apb_prdata,
+  output logic             apb_pready,
+  output logic             apb_pslverr,
+  output logic             ctrl_enable,
+  output logic [3:0]       beam_width,
+  output logic [6:0]       list_size,
+  output logic [15:0]      max_rounds,
+  input  logic             status_updated,
+  input  logic             status_restarted,
+  input  logic [3:0]       status_bits,
+  input  logic [3:0][1:0]  error_counts,
+  input  logic [5:0][31:0] counters,
+  input  logic             result_active_seen,
+  input  logic             core_reset_seen_n
+);
+
+  localparam logic [9:0] CTRL       = 10'h000;
+  localparam logic [9:0] BEAM_WIDTH = 10'h001;
+  localparam logic [9:0] LIST_SIZE  = 10'h002;
+  localparam logic [9:0] MAX_ROUNDS = 10'h003;
+  localparam logic [9:0] STATUS     = 10'h004;
+  localparam logic [9:0] ERROR      = 10'h005;
+  localparam logic [9:0] PARAMS     = 10'h006;
+  localparam logic [9:0] COUNTERS   = 10'h008;
+
+  logic [9:0]      word;
+  logic            mapped;
+  logic [31:0]     read_value;
+  logic            write_access;
+  logic [4:0]      error_flags;
+  logic [4:0]      error_set;
+  logic [3:0][1:0] error_seen;
+  logic            counts_primed;
+  logic            active_before;
+
+  // The low two address bits are ignored; accesses are whole words.
+  assign word   = apb_paddr[11:2];
+  assign mapped = (word <= PARAMS) || ((word >= COUNTERS) && (word <= COUNTERS + 10'd5));
+
+  // read mux
+  always_comb begin
+    read_value = 32'd0;
+    case (word)
+      CTRL:       read_value = {31'd0, ctrl_enable};
+      BEAM_WIDTH: read_value = {28'd0, beam_width};
+      LIST_SIZE:  read_value = {25'd0, list_size};
+      MAX_ROUNDS: read_value = {16'd0, max_rounds};
+      STATUS:     read_value = {28'd0, status_bits};
+      ERROR:      read_value = {27'd0, error_flags};
+      PARAMS:     read_value = {24'd0, 8'(CAND_DEPTH)};
+      default: begin
+        if (word >= COUNTERS && word <= COUNTERS + 10'd5) begin
+          read_value = counters[3'(word - COUNTERS)];
+        end
+      end
+    endcase
+  end
+
+  // bus response
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apb_prdata  <= 32'd0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pready  <= apb_psel && !apb_penable;
+      apb_pslverr <= apb_psel && !apb_penable && !mapped;
+      if (apb_psel && !apb_penable) begin
+        apb_prdata <= (mapped && !apb_pwrite) ? read_value : 32'd0;
+      end
+    end
+  end
+
+  // configuration registers
+  assign write_access = apb_psel && apb_penable && apb_pwrite;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b0;
+      beam_width  <= 4'd4;
+      list_size   <= 7'd32;
+      max_rounds  <= 16'd64;
+    end else if (write_access) begin
+      case (word)
+        CTRL:       ctrl_enable <= apb_pwdata[0];
+        BEAM_WIDTH: beam_width <= apb_pwdata[3:0];
+        LIST_SIZE:  list_size <= apb_pwdata[6:0];
+        MAX_ROUNDS: max_rounds <= apb_pwdata[15:0];
+        default:    ;
+      endcase
+    end
+  end
+
+  // error events from the mirrored counts
+  // After an APB reset the first snapshot only primes the comparison. A snapshot
+  // taken first after a core reset is compared with zero, because the core counts
+  // restart there.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (status_restarted) begin
+        error_set[i] = status_updated && (error_counts[i] != 2'd0);
+      end else begin
+        error_set[i] = status_updated && counts_primed && (error_counts[i] != error_seen[i]);
+      end
+    end
+    error_set[4] = !core_reset_seen_n && active_before;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      error_seen    <= '0;
+      counts_primed <= 1'b0;
+      active_before <= 1'b0;
+    end else begin
+      active_before <= result_active_seen;
+      if (status_updated) begin
+        error_seen    <= error_counts;
+        counts_primed <= 1'b1;
+      end
+    end
+  end
+
+  // sticky flags, write one to clear; a new event wins over the clear
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      error_flags <= 5'd0;
+    end else if (write_access && (word == ERROR)) begin
+      error_flags <= (error_flags & ~apb_pwdata[4:0]) | error_set;
+    end else begin
+      error_flags <= error_flags | error_set;
+    end
+  end
+
+endmodule
