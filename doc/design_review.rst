@@ -1,0 +1,146 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began, and a second review found
+four more faults. Each row below is a fault shown with a worked case, the fix now in the specification, and the
+testbench run, sign-off check or project script that covers it. Testbench runs are named as in the testbench.
+
+The first review also recomputed these budgets and found them sound: the outline of about 185 x 123 um, the pins
+on each edge, the 20-bit and 23-bit distance widths, the intake beat layout, the 6 to 7 cycles from code arrival
+to insert, the insert path within the cycle, and a BIST of about 4,300 cycles including the TAP start and
+readout.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Each filter test read both Bloom macros and each new neighbor wrote both. A record of 64 neighbors with 16
+       visited took 112 cycles for 48 new ones, 2.33 cycles each (3.0 at half visited).
+     - high
+     - Blocked filter. One hash picks macro, word and two bits, tests go one a cycle, and write-backs are posted
+       with forwarding.
+     - ``workload`` (``neighbor_interval_cycles`` with its visited fraction), ``collide``
+   * - 2
+     - With all neighbors visited, a round's eight records are consumed in about 80 cycles while re-rank needs
+       128. The next round reissued slot 7 and, with fast flash, overwrote a vector re-rank had not read.
+     - high
+     - A slot is free only after re-rank has read its vector and the filter its neighbors.
+     - ``short_records``
+   * - 3
+     - The Bloom clear ends at cycle 256 and the entry's code returned about cycle 290, while table beats are
+       written until cycle 520. The entry's lookups met intake writes on single-port SRAMs.
+     - high
+     - The entry's lookups come after the last table beat. The code request now also waits for it (row 15).
+     - ``fast_dram``
+   * - 4
+     - A record's vector was sent only after the previous record's 64 neighbors had been tested, so re-rank
+       started one vector every 64 to 128 cycles.
+     - medium
+     - Vector rows and neighbor rows are separate read streams in issue order, and vectors never wait behind
+       neighbors.
+     - ``workload`` (``rerank_interval_cycles``)
+   * - 5
+     - 32 outstanding code requests with a 64-cycle round trip plus 3 register cycles gave 2.09 cycles a
+       neighbor.
+     - medium
+     - 36 credits and a 36-entry ID queue.
+     - ``workload`` (DRAM round trip of 64 cycles)
+   * - 6
+     - Commands crossed as toggles. ``presetn`` alone flipped the start toggle and the core saw a start nobody
+       wrote, ``rst_n`` alone replayed the last start, and ``trst_n`` restarted March C- in mid-search.
+     - high
+     - Four-phase handshakes that reset to no request on both sides, receivers loading their edge detector in
+       reset, and ``trst_n`` brought into ``clk`` through its own synchronizer to abort a BIST.
+     - ``reset_core``, ``reset_apb``, ``reset_tap``, ``crossings``
+   * - 7
+     - At power-up the ungated wake logic reset first and turned every root gate off, so the gated units saw no
+       edge during reset and ``query_tready`` stayed unknown.
+     - high
+     - The synchronized reset forces every root gate on, and ``rst_n`` is held low for at least 8 cycles.
+     - ``xcheck``, ``reset_core``
+   * - 8
+     - Two edges after ``rst_n`` fell the intake was cleared while the registered ``query_tready`` was still 1,
+       so a beat was taken and lost.
+     - high
+     - Valid and ready flops enter reset one cycle before the rest of the domain and leave it with the rest.
+     - Port assertions in every run, ``reset_core``, ``reset_apb``, ``reset_tap`` (transfer in the first cycle
+       after reset)
+   * - 9
+     - ``mbist`` had no ``pclk`` and left ``test_mode`` and ``scan_en`` free, so the APB bank was unclocked and
+       ``scan_en`` was timed at 1 GHz. ``capture`` had no ``tck``.
+     - medium
+     - Every mode defines all three clocks, and ``mbist`` holds ``test_mode`` and ``scan_en`` at 0.
+     - ``sdc``, ``slack`` in every mode
+   * - 10
+     - With a beat count alone, a query packet ending early or late left every later query out of step without
+       an error.
+     - medium
+     - ``query_tlast`` frames the packet, and a bad packet is dropped up to its ``tlast`` and flagged. A result
+       cut by a reset is flagged too.
+     - ``tlast``, ``reset_core``
+   * - 11
+     - Sign-off adds the stated macro power to the macro Liberty, which already gives about 2.8 mW a clock pin.
+       The 23 mW of macros became about 73 mW against the 2.4% drop limit.
+     - medium
+     - Power analysis reads a run-time copy of each macro Liberty without power tables, so each macro counts its
+       stated figure. Straps are widest over the table row.
+     - ``power``, ``ir``, power comparison of search and scan shift
+   * - 12
+     - ``tap_tdo`` launches on the falling edge and the next device samples on the rising edge 20 ns later, so
+       a 20 ns budget counted to that edge leaves the block nothing.
+     - low
+     - The budget counts from the launching falling edge, and the interface document gives the valid time of
+       ``tap_tdo`` after it.
+     - ``slack``, the figure in the interface document
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - After a reset of one domain alone the APB enable and the core's enable disagreed, and a query could hang.
+     - high
+     - The enable crosses as a level through a two-flop synchronizer, so the core follows the register after
+       either reset alone.
+     - ``reset_core``, ``reset_apb``, ``apb``
+   * - 14
+     - Transition test could not cover the logic next to the 14 SRAMs. The wrappers had no scan bypass, SRAM
+       outputs were unknown in capture and the SRAM input paths were unobserved.
+     - medium
+     - A scan observe register in each wrapper is loaded with an XOR fold of the SRAM inputs after the BIST
+       multiplexer and drives the read data when ``test_mode`` is high.
+     - scan shift simulation, ``slack`` in ``capture``
+   * - 15
+     - If the entry's code request left early, the entry node of a dropped query packet could enter the next
+       search.
+     - high
+     - The entry's code request is sent only after the last beat has shown the packet good and the search has
+       started.
+     - ``tlast``, ``fast_dram``
+   * - 16
+     - ``trst_n`` held the BIST logic in reset throughout scan test, so its faults escaped capture.
+     - medium
+     - With ``test_mode`` high the BIST takes its ``clk`` reset from ``rst_n``.
+     - scan shift simulation, ``mbist``
+
+Transition fault coverage itself is not measured in the project, because it has no pattern generator. Rows 14
+and 16 are covered only as far as the scan shift simulation and the ``capture`` timing show that the added flops
+are in the chains and timed at speed.
