@@ -112,7 +112,7 @@ module query_intake (
     end
   end
 
-  assign may_open = accept_en && !search_wait && !beat_valid && !search_start;
+  assign may_open = accept_en && !search_wait && !beat_valid;
 
   // events
   always_ff @(posedge clk) begin
@@ -150,7 +150,8 @@ module query_intake (
     end
   end
 
-  assign busy = query_tready || receiving || beat_valid || search_wait || search_start || bloom_clear
-                || framing_error || table_wr_en;
+  // Busy also covers the cycle of each event pulse, so the pulse always ends
+  // with a clock edge.
+  assign busy = query_tready || receiving || beat_valid || search_wait || framing_error || table_wr_en;
 
 endmodule
