@@ -276,8 +276,9 @@ In ``clk`` the synchronizer has three stages. ``port_rst_n`` is the AND of stage
 handshake flops (every valid and ready at a port). ``core_rst_n`` is stage 3 and resets everything else. The
 ports therefore enter reset one cycle before the logic behind them and leave it in the same cycle, so no port
 completes a transfer into logic that is already in reset. A synchronous reset needs clock edges, so the
-synchronized reset also forces every root clock gate on, and ``rst_n`` must be held low for at least 8 ``clk``
-cycles.
+synchronized reset also forces every root clock gate on, and ``rst_n`` must be held low long enough for the
+gates to open and the units to see reset edges (the minimum is given in the integration notes of the interface
+document).
 
 The TAP is not scanned and resets asynchronously on ``trst_n``, as IEEE 1149.1 requires. The BIST logic in
 ``clk`` is reset by ``core_rst_n`` and also by ``trst_n`` through its own reset synchronizer, so that a TAP reset
@@ -505,8 +506,8 @@ The static drop must be at most 3% on each rail at 1.25 times the greater of two
 scan shift with random fill. Drop is linear in current, so the limit at the workload's own power is
 3% / 1.25 = 2.4%, which is 16.8 mV at the typical 0.7 V. The analysis runs at the workload's power against
 2.4%. The project's power comparison script finds which of search and shift draws more, and that one is the
-workload for the power and IR checks. This block takes the whole 3%. At chip level the drop of the chip grid
-and package adds to it, so the chip must budget its own share on top.
+workload for the power and IR checks. The drop of the chip grid and package adds to this block's, as the
+integration notes of the interface document say.
 
 Each macro is taken at one access a cycle, 2.5 mW for ``fakeram_256x64`` and 1.5 mW for the other two. The 14
 macros draw 2 x 2.5 + 12 x 1.5 = 23 mW, an estimate. The platform Liberty of these fake macros gives about 2.8 mW
@@ -595,7 +596,7 @@ derated too, which the placed timing check shows.
    :widths: 22 78
 
    * - Path
-     - Plan
+     - Design
    * - Candidate insert
      - The new ``{distance, id}`` is registered next to the list. Fan-out to ``CAND_DEPTH`` 20-bit comparators,
        a thermometer edge and a 3:1 multiplexer a bit, about 450 ps.
