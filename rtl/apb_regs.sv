@@ -29,14 +29,19 @@ module apb_regs #(
   input  logic             core_reset_seen_n
 );
 
-  localparam logic [9:0] CTRL       = 10'h000;
-  localparam logic [9:0] BEAM_WIDTH = 10'h001;
-  localparam logic [9:0] LIST_SIZE  = 10'h002;
-  localparam logic [9:0] MAX_ROUNDS = 10'h003;
-  localparam logic [9:0] STATUS     = 10'h004;
-  localparam logic [9:0] ERROR      = 10'h005;
-  localparam logic [9:0] PARAMS     = 10'h006;
-  localparam logic [9:0] COUNTERS   = 10'h008;
+  localparam logic [9:0] CTRL             = 10'h000;
+  localparam logic [9:0] BEAM_WIDTH       = 10'h001;
+  localparam logic [9:0] LIST_SIZE        = 10'h002;
+  localparam logic [9:0] MAX_ROUNDS       = 10'h003;
+  localparam logic [9:0] STATUS           = 10'h004;
+  localparam logic [9:0] ERROR            = 10'h005;
+  localparam logic [9:0] PARAMS           = 10'h006;
+  localparam logic [9:0] QUERIES          = 10'h008;
+  localparam logic [9:0] ROUNDS           = 10'h009;
+  localparam logic [9:0] NEIGHBORS_TESTED = 10'h00A;
+  localparam logic [9:0] NEIGHBORS_SCORED = 10'h00B;
+  localparam logic [9:0] NODES_RERANKED   = 10'h00C;
+  localparam logic [9:0] BUSY_CYCLES      = 10'h00D;
 
   logic [9:0]      word;
   logic            mapped;
@@ -50,24 +55,25 @@ module apb_regs #(
 
   // The low two address bits are ignored; accesses are whole words.
   assign word   = apb_paddr[11:2];
-  assign mapped = (word <= PARAMS) || ((word >= COUNTERS) && (word <= COUNTERS + 10'd5));
+  assign mapped = (word <= PARAMS) || ((word >= QUERIES) && (word <= BUSY_CYCLES));
 
   // read mux
   always_comb begin
-    read_value = 32'd0;
     case (word)
-      CTRL:       read_value = {31'd0, ctrl_enable};
-      BEAM_WIDTH: read_value = {28'd0, beam_width};
-      LIST_SIZE:  read_value = {25'd0, list_size};
-      MAX_ROUNDS: read_value = {16'd0, max_rounds};
-      STATUS:     read_value = {28'd0, status_bits};
-      ERROR:      read_value = {27'd0, error_flags};
-      PARAMS:     read_value = {24'd0, 8'(CAND_DEPTH)};
-      default: begin
-        if (word >= COUNTERS && word <= COUNTERS + 10'd5) begin
-          read_value = counters[3'(word - COUNTERS)];
-        end
-      end
+      CTRL:             read_value = {31'd0, ctrl_enable};
+      BEAM_WIDTH:       read_value = {28'd0, beam_width};
+      LIST_SIZE:        read_value = {25'd0, list_size};
+      MAX_ROUNDS:       read_value = {16'd0, max_rounds};
+      STATUS:           read_value = {28'd0, status_bits};
+      ERROR:            read_value = {27'd0, error_flags};
+      PARAMS:           read_value = {24'd0, 8'(CAND_DEPTH)};
+      QUERIES:          read_value = counters[0];
+      ROUNDS:           read_value = counters[1];
+      NEIGHBORS_TESTED: read_value = counters[2];
+      NEIGHBORS_SCORED: read_value = counters[3];
+      NODES_RERANKED:   read_value = counters[4];
+      BUSY_CYCLES:      read_value = counters[5];
+      default:          read_value = 32'd0;
     endcase
   end
 
