@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Write the bump footprints on M9 as power sources for signoff."""
+
+import argparse
+import re
+import sys
+
+PITCH = 50.0
+FOOTPRINT = 16.0
+DEFAULT_DIE = (195.0, 133.0)
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    x0, y0, x1, y1 = (int(value) / units for value in die.groups())
+    straps = {"VDD": [], "VSS": []}
+    section = re.search(r"\nSPECIALNETS.*?\nEND SPECIALNETS", text, re.S)
+    if section:
+        for net in re.split(r"\n\s*- ", section.group(0))[1:]:
+            name = net.split()[0]
+            if name not in straps:
+                continue
+            pattern = r"M9\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*\*\s+(-?\d+)\s*\)"
+            for width, x, start, end in re.findall(pattern, net):
+                straps[name].append((int(x) / units, int(width) / units, int(start) / units, int(end) / units))
+    return (x1 - x0, y1 - y0), straps
+
+
+def centred(length, pitch):
+    count = int((length - FOOTPRINT) // pitch) + 1
+    start = (length - (count - 1) * pitch) / 2
+    return [start + index * pitch for index in range(count)]
+
+
+def bump_centres(die):
+    # VDD and VSS rows alternate 25 um apart, so each rail has bumps at a 50 um pitch both ways.
+    columns = centred(die[0], PITCH)
+    rows = centred(die[1], PITCH / 2)
+    return {
+        "VDD": [(x, y) for y in rows[0::2] for x in columns],
+        "VSS": [(x, y) for y in rows[1::2] for x in columns],
+    }
+
+
+def footprint_points(centre, straps):
+    # Points along each strap that runs under the pad, at its centre line
+    half = FOOTPRINT / 2
+    points = []
+    for x, width, start, end in straps:
+        if abs(x - centre[0]) > half:
+            continue
+        for step in (-half, 0.0, half):
+            y = centre[1] + step
+            if min(start, end) <= y <= max(start, end):
+                points.append((x, y))
+    return points or [centre]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF with the M9 straps")
+    parser.add_argument("--out", default="signoff/ann_engine.sources.toml")
+    arguments = parser.parse_args()
+
+    die, straps = DEFAULT_DIE, {"VDD": [], "VSS": []}
+    if arguments.def_file:
+        die, straps = read_def(arguments.def_file)
+
+    lines = [
+        "# Written by signoff/bump_sources.py%s; do not edit." % (
+            " from " + arguments.def_file if arguments.def_file else " from the planned die, to be regenerated from the floorplan's DEF"),
+        "# Die %.2f x %.2f um, bumps at %.0f um pitch per rail, %.0f um footprints on M9." % (die[0], die[1], PITCH, FOOTPRINT),
+        "[power.sources]",
+    ]
+    counts = []
+    for rail, centres in bump_centres(die).items():
+        points = []
+        for centre in centres:
+            points.extend(footprint_points(centre, straps[rail]))
+        rows = ",\n".join('  ["M9", %.3f, %.3f]' % point for point in points)
+        lines.append("%s = [\n%s,\n]" % (rail, rows))
+        counts.append("%s %d bumps, %d points" % (rail, len(centres), len(points)))
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print("%s: %s" % (arguments.out, ", ".join(counts)), file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
