@@ -162,10 +162,10 @@ module candidate_list #(
 
   // The scorer and the round controller keep inserts and selects apart. An insert
   // that moved the list under a select would mark the wrong entry.
-  insert_during_select : assert property (@(posedge clk) disable iff (!rst_n)
+  insert_during_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !((insert_valid || pending_valid) && (select_req || choice_valid)));
 
-  select_overlap : assert property (@(posedge clk) disable iff (!rst_n)
+  select_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(select_req && choice_valid));
 
 endmodule

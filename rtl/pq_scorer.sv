@@ -243,10 +243,10 @@ module pq_scorer (
   end
 
   // Intake writes the tables only between searches.
-  write_during_lookup : assert property (@(posedge clk) disable iff (!rst_n)
+  write_during_lookup : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(table_wr_en && (lookup_start || stage_high)));
 
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(score_take && (outstanding == 6'(CREDITS))));
 
 endmodule

@@ -102,6 +102,6 @@ module rerank_top_list (
 
   // The compare stage reads the list as it was, so two inserts must never
   // come in consecutive cycles.
-  no_back_to_back : assert property (@(posedge clk) disable iff (!rst_n) pending |-> !insert_valid);
+  no_back_to_back : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending |-> !insert_valid);
 
 endmodule

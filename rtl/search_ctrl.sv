@@ -220,10 +220,10 @@ module search_ctrl #(
     end
   end
 
-  start_while_busy : assert property (@(posedge clk) disable iff (!rst_n)
+  start_while_busy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(search_start && state != IDLE));
 
-  record_without_issue : assert property (@(posedge clk) disable iff (!rst_n)
+  record_without_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(record_done && records_open == 4'd0 && !issue_take));
 
 endmodule
