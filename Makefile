@@ -1,0 +1,103 @@
+# ann_engine implementation flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+TOP        := ann_engine
+THREADS    := 8
+CAND_DEPTH ?=
+
+BUILD := build
+SYN   := $(BUILD)/synth
+PNR   := $(BUILD)/pnr
+VIEWS := $(BUILD)/views
+
+# Kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VTS          := R L SL
+lib_set       = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS       := fakeram7_256x32 fakeregfile_128x64 fakeram_256x64
+
+export TOP THREADS CAND_DEPTH PLATFORM_DIR
+export SLOW_LIBS  := $(call lib_set,SS)
+export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_LEAK_PRICE ?= 0.04
+
+# Sources
+export RTL_FILES := $(sort $(wildcard rtl/*.sv))
+export FUNC_SDC  := $(firstword $(wildcard constraints/func.sdc) $(SYN)/scratch_func.sdc)
+export EXTRA_SDC ?=
+export SETTINGS  := flow/settings.tcl
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+export SYNTH_DIR := $(SYN)
+export PNR_DIR   := $(PNR)
+
+include tools/tools.mk
+
+# Content stamps: each stage reruns when the content of its inputs changes,
+# not their dates. A stamp file is rewritten only when its hash moves.
+stamp = $(shell mkdir -p $(dir $(1)); \
+  { for f in $(2); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; echo '$(3)'; } \
+  | sha1sum | cut -d' ' -f1 > $(1).new; cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1))
+keep_sum = sha1sum < $(1) > $(1).sum.new; cmp -s $(1).sum.new $(1).sum && rm -f $(1).sum.new || mv $(1).sum.new $(1).sum
+
+$(call stamp,$(SYN)/inputs.stamp,$(RTL_FILES) $(FUNC_SDC) $(EXTRA_SDC) tools/synth.tcl tools/tools.mk,$(CAND_DEPTH) $(THREADS) $(SYNTH_LEAK_PRICE) $(DONT_USE))
+$(call stamp,$(PNR)/floorplan.stamp,flow/floorplan.tcl flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) tools/tools.mk,$(THREADS))
+$(call stamp,$(PNR)/pdn.stamp,flow/pdn.tcl flow/common.tcl $(SETTINGS) tools/tools.mk,$(THREADS))
+$(call stamp,$(PNR)/scan.stamp,flow/scan_swap.tcl flow/common.tcl $(SETTINGS) tools/tools.mk,$(THREADS))
+$(call stamp,$(PNR)/place.stamp,flow/place.tcl flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) tools/tools.mk,$(THREADS))
+
+.PHONY: all synth floorplan pdn scan place views picture clean
+all: place views
+
+synth: $(SYN)/$(TOP).v.sum
+floorplan: $(PNR)/floorplan.odb.sum
+pdn: $(PNR)/pdn.odb.sum
+scan: $(PNR)/scan.odb.sum
+place: $(PNR)/place.odb.sum
+views: $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
+
+$(SYN)/$(TOP).v: $(SYN)/inputs.stamp
+	$(RUN_SYNTH) 2>&1 | tee $(SYN)/synth.log
+
+$(PNR)/floorplan.odb: $(PNR)/floorplan.stamp $(SYN)/$(TOP).v.sum
+	$(call RUN_PNR,floorplan,$(SYN)/$(TOP).v,$@)
+
+$(PNR)/pdn.odb: $(PNR)/pdn.stamp $(PNR)/floorplan.odb.sum
+	$(call RUN_PNR,pdn,$(PNR)/floorplan.odb,$@)
+
+$(PNR)/scan.odb: $(PNR)/scan.stamp $(PNR)/pdn.odb.sum
+	$(call RUN_PNR,scan_swap,$(PNR)/pdn.odb,$@)
+
+$(PNR)/place.odb: $(PNR)/place.stamp $(PNR)/scan.odb.sum
+	$(call RUN_PNR,place,$(PNR)/scan.odb,$@)
+
+%.sum: %
+	$(call keep_sum,$<)
+
+# Macro Liberty without power tables, so sign-off counts each macro at its stated figure
+$(VIEWS)/%.lib: $(LIB_DIR)/%.lib Makefile
+	mkdir -p $(VIEWS)
+	awk 'skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } \
+	     /^[ \t]*(internal_power|leakage_power)[ \t]*\(/ { skip = 1; depth = gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } \
+	     /^[ \t]*cell_leakage_power[ \t]*:/ { next } \
+	     { print }' $< > $@
+
+# Placement picture
+picture: $(PNR)/place.png
+$(PNR)/place.png: $(PNR)/place.odb.sum flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(PNR)/picture.log
+
+clean:
+	rm -rf $(SYN)/$(TOP).v* $(PNR) $(VIEWS)

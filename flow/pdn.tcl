@@ -1,0 +1,68 @@
+# Power grid: rails, straps, bump mesh and macro grids
+source $::env(SETTINGS)
+source [file dirname [info script]]/common.tcl
+set_thread_count $::env(THREADS)
+
+read_kit
+read_db $::env(STAGE_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# The table row is the densest load, so one wide M8 pair sits over its middle.
+# The regular M8 pairs are laid on the same centres, one bump pitch apart.
+set table_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $table_master} {
+    lappend table_boxes [$inst getBBox]
+  }
+}
+set table_y0 [expr {[tcl::mathfunc::min {*}[lmap box $table_boxes {$box yMin}]] / double($dbu)}]
+set table_y1 [expr {[tcl::mathfunc::max {*}[lmap box $table_boxes {$box yMax}]] / double($dbu)}]
+set table_centre [expr {($table_y0 + $table_y1) / 2.0}]
+set rail_gap [expr {$bump_pitch / 2.0}]
+set vdd_centre [expr {$table_centre - $rail_gap / 2.0}]
+set m8_offset [expr {fmod($vdd_centre - $core_y0 - $m8_width / 2.0, $bump_pitch)}]
+set m8_table_offset [expr {$vdd_centre - $core_y0 - $m8_table_width / 2.0}]
+puts [format "grid: table row %.2f to %.2f um, wide M8 pair at %.2f and %.2f um" \
+  $table_y0 $table_y1 $vdd_centre [expr {$vdd_centre + $rail_gap}]]
+
+# Core grid
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -starts_with POWER -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
+  -spacing [expr {$rail_gap - $m8_width}] -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_table_width -pitch $bump_pitch \
+  -spacing [expr {$rail_gap - $m8_table_width}] -offset $m8_table_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+  -spacing [expr {$rail_gap - $m9_width}] -offset [expr {$rail_gap / 2.0}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Stock via arrays break the V6 and V8 spacing rules without these pitches
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# Macro grids: M5 straps over the M4 supply pins, joined to the core M6 straps
+set macro_masters [lsort -unique [lmap inst [$block getInsts] \
+  {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
+define_pdn_grid -name macros -macro -cells $macro_masters -starts_with POWER \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4.0}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen -failed_via_report $::env(PNR_DIR)/pdn_failed_vias.rpt
+
+check_supplies 1
+
+write_db $::env(STAGE_OUT)
