@@ -7,7 +7,7 @@ the macros 5,337 um2, so the outline at 54% and 1.5:1 came to a core of
 207.7 x 138.8 um (514 rows). That is larger than the 185 x 123 um of the
 plan, because the design has about 4,700 more flops than planned.
 
-The first placement ran global placement, stitching, repair of slew and
+The first placement (on the RTL of one commit earlier, 60,815 cells) ran global placement, stitching, repair of slew and
 fanout, and detailed placement, with no setup repair. It missed the clock
 by far, all of it in the visited filter::
 
