@@ -10,6 +10,9 @@ source $constraints/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable stays low outside shift
 set_case_analysis 0 [get_ports scan_en]
+# BIST off: each SRAM wrapper's registered bist_active is 0, so the
+# macros see only the engine's ports (QN of that register is 1).
+set_case_analysis 1 [get_pins {u_*.u_test.active*/QN}]
 
 source $constraints/boundary.sdc
 source $constraints/clk_ports.sdc

@@ -104,6 +104,74 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
+# Raw resets in test
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives rst_n and presetn; trst_n holds the TAP reset through scan test"
+
+# Raw resets
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "the TAP resets asynchronously on trst_n as 1149.1 requires; tap_tms is held high while trst_n is released, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "trst_n"]
+reason = "each raw reset enters its domain through a two-flop reset synchronizer; rst_n also reaches the two-flop synchronizer that flags RESULT_CUT in pclk"
+
+# Levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_enable*"]
+reason = "CTRL.ENABLE is a level, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rerank.result_active*"]
+reason = "result_active is a level, synchronized into pclk for RESULT_CUT"
+
+# Configuration mirror, pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_tx.request*", "u_config_rx.ack*"]
+reason = "four-phase request and acknowledge of the configuration mirror"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_tx.held_data*"]
+reason = "held while the request is up; the core captures it on the synchronized request's rising edge"
+
+# Status mirror, clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_tx.request*", "u_status_rx.ack*"]
+reason = "four-phase request and acknowledge of the status and counter mirror"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_tx.held_data*"]
+reason = "held while the request is up; the APB side captures it on the synchronized request's rising edge"
+
+# BIST start and status, tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request*", "bist_ack*"]
+reason = "four-phase BIST start command from the TAP's Update-DR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done*", "u_mbist.running*"]
+reason = "BIST done and running are levels, synchronized into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail*"]
+reason = "the fail bits are held once done is set, and the TAP reads them only while its synchronized done is high"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
