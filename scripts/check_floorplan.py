@@ -47,7 +47,7 @@ def read_lef_sizes(folder):
         name = None
         for line in open(path, errors="replace"):
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                 name = words[1]
             elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
@@ -95,6 +95,8 @@ class Layout:
             self.components[clean(words[0])] = (words[1], location)
         self.pins = {}
         for entry in sections["PINS"]:
+            if re.search(r"\+\s+USE\s+(POWER|GROUND)", entry):
+                continue
             name = clean(entry.split()[0])
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
             placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)

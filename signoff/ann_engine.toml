@@ -107,9 +107,9 @@ lib = { typical = "build/views/fakeram_256x64.lib" }
 # Raw resets in test
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "trst_n"]
+from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers and the tester drives rst_n and presetn; trst_n holds the TAP reset through scan test"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives rst_n and presetn straight to the registers"
 
 # Raw resets
 [[crossing]]
