@@ -3,7 +3,7 @@
 // SRAM wrappers and the six units. Scan ports are placeholders until the chains are
 // stitched after placement.
 module ann_engine #(
-  parameter int CAND_DEPTH = 64
+  parameter int CAND_DEPTH = 48
 ) (
   input  logic           clk,
   input  logic           rst_n,
