@@ -1,20 +1,19 @@
 # Scan ports
 
 source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
 
+# The tester drives and strobes within half of the 10 ns shift cycle. At speed
+# scan_en is 0, so no timed path reaches scan_in or scan_out and the same
+# delays stand in every mode.
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Shift, and the slow capture cycles between shifts, run on one tester clock
 if {$shift_mode} {
-    # Shift, and the slow capture cycles between shifts, run on one 10 ns tester
-    # clock. The tester drives and strobes within half a cycle of its edge.
-    set outside [at_mean_arrival clk]
-    set tester_inputs [get_ports {scan_en scan_in* rst_n presetn}]
+    set tester_inputs [get_ports {scan_en rst_n presetn}]
     set_input_delay {*}$outside -max 5000 $tester_inputs
     set_input_delay {*}$outside -min 0 $tester_inputs
-    set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-} else {
-    # scan_in is driven and scan_out strobed only while shifting at 10 ns, which
-    # the shift mode times. At speed scan_en is 0 and the chains carry no data.
-    set_false_path -from [get_ports scan_in*]
-    # Same reason as above: scan_out is not strobed at speed.
-    set_false_path -to [get_ports scan_out*]
 }

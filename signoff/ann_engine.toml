@@ -69,9 +69,9 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# The scan ports keep the tester's budget in every mode
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
