@@ -28,6 +28,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # They get the same one-period bound and no hold check.
 if {!$test_mode} {
     set raw_resets [get_ports {rst_n presetn trst_n}]
+    # Each reset arrives at 0 on the clock it is synchronized to, so that the
+    # bound below starts a path and the first synchronizer stages are timed.
+    set_input_delay 0 -clock clk [get_ports rst_n]
+    set_input_delay 0 -clock pclk [get_ports presetn]
+    set_input_delay 0 -clock tck [get_ports trst_n]
     set_max_delay -ignore_clock_latency -from $raw_resets 1000
     # Asynchronous inputs, sampled only by synchronizers or an asynchronous clear
     set_false_path -hold -from $raw_resets

@@ -4,11 +4,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # The tester drives and strobes within half of the 10 ns shift cycle. At speed
-# scan_en is 0, so no timed path reaches scan_in or scan_out and the same
-# delays stand in every mode.
+# scan_en is 0, so scan_in reaches nothing, but scan_out still carries the last
+# flop of its chain and gets half the core cycle, as the streams do.
+if {$shift_mode} {
+    set scan_out_delay 5000
+} else {
+    set scan_out_delay 500
+}
 set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Shift, and the slow capture cycles between shifts, run on one tester clock

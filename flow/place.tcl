@@ -196,7 +196,8 @@ foreach chain $ordered_chains {
     set previous_domain $domain
     set previous_inst $inst
   }
-  set port [$block findBTerm [lindex $scan_outputs $index]]
+  # Chain i runs from scan_in[i] to scan_out[i], whatever the output pin order
+  set port [$block findBTerm [string map {scan_in scan_out} [lindex $scan_inputs $index]]]
   set old [$port getNet]
   $port disconnect
   $port connect $previous

@@ -340,7 +340,7 @@ def check_layers(layout, flow_folder, report):
 def chain_next(layout, net, by_pin, scan_masters, lockup_master, seen):
     # The next scan input on this net, through buffers and inverters
     frontier = [net]
-    for depth in range(6):
+    for depth in range(40):
         following = []
         for current in frontier:
             for inst, pin in layout.nets.get(current, []):
@@ -353,7 +353,8 @@ def chain_next(layout, net, by_pin, scan_masters, lockup_master, seen):
                 master = layout.components.get(inst, ("", None))[0]
                 if master.startswith(scan_masters) and pin == "SI":
                     return ("flop", inst)
-                if master == lockup_master and pin == "D":
+                # Repair may give the latch another threshold voltage
+                if master.rsplit("_", 1)[0] == lockup_master.rsplit("_", 1)[0] and pin == "D":
                     return ("latch", inst)
             for inst, pin in layout.nets.get(current, []):
                 master = layout.components.get(inst, ("", None))[0]

@@ -69,11 +69,24 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# The scan ports keep the tester's budget in every mode
+# The tester drives and strobes the scan ports within half of the 10 ns shift
+# cycle. At speed scan_out still carries the last flop of its chain, so it gets
+# half the core cycle there, as the streams do.
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"
