@@ -40,7 +40,7 @@ check_placement -verbose
 check_macros
 check_supplies 1
 set antenna_faults [check_antennas -report_file $out_dir/final_antenna.rpt]
-eval [tool_setting ROUTE_TOOL_CHECKS]
+set wiring_faults [eval [tool_setting ROUTE_TOOL_CHECKS]]
 drt::check_drc -output_file $out_dir/final_drc.rpt
 set markers 0
 if {[file exists $out_dir/final_drc.rpt]} {
@@ -49,6 +49,16 @@ if {[file exists $out_dir/final_drc.rpt]} {
   close $stream
 }
 puts "finish: $markers router rule violations, $antenna_faults antenna violations"
+set faults {}
+if {$markers > 0} {
+  lappend faults "$markers router rule violations"
+}
+if {$antenna_faults > 0} {
+  lappend faults "$antenna_faults antenna violations"
+}
+if {[string is integer -strict $wiring_faults] && $wiring_faults > 0} {
+  lappend faults "$wiring_faults wiring faults"
+}
 
 # Every cell but the fake SRAMs needs a layout in the cell GDS for the merge
 set layouts {}
@@ -96,3 +106,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   > $out_dir/final_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $out_dir/final_hold_paths.rpt
+
+# Faults stop the stage once the database and reports are written for diagnosis
+if {[llength $faults]} {
+  error "finish: [join $faults {, }]"
+}
