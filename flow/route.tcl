@@ -25,7 +25,6 @@ proc tool_setting {name} {
 }
 
 set out_dir [file dirname $::env(STAGE_OUT)]
-set period 1000
 
 # Signals on M2 to M7, clock trunks on M5 to M7, M8 and M9 left to the grid
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -68,6 +67,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 write_db $out_dir/groute.odb
 
 # Detailed routing starts only with setup within 5% of the period
+set period [get_property [get_clocks clk] period]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst_setup < -0.05 * $period} {
   error [format "setup misses by %.1f ps at global route, over 5%% of the period: detailed routing not started" \
