@@ -435,38 +435,54 @@ module ann_engine_tb;
     end
   end
 
-  // Drivers
+  // Transfers seen at the edges, for the drivers below
+  int query_taken = 0;
+  int apb_done = 0;
+  logic [31:0] apb_done_rdata;
+  logic apb_done_error;
+
+  always @(posedge clk)
+    if (query_tvalid && query_tready === 1'b1)
+      query_taken <= query_taken + 1;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+      apb_done <= apb_done + 1;
+      apb_done_rdata <= apb_prdata;
+      apb_done_error <= apb_pslverr;
+    end
+
+  // Drivers change inputs on falling edges, away from the edges the design samples
   task automatic clocks(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     int waited;
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-
-    // Outputs are sampled in mid-cycle, where they hold the value that the next edge takes
+    int done_before;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    done_before = apb_done;
     waited = 0;
     @(negedge pclk);
-    while (apb_pready !== 1'b1 && waited < 64) begin
+    while (apb_done == done_before && waited < 64) begin
       waited++;
       @(negedge pclk);
     end
-    if (apb_pready !== 1'b1)
+    if (apb_done == done_before)
       miss($sformatf("APB access to %h never completed", address));
-    rdata = apb_prdata;
-    error = apb_pslverr;
-    @(posedge pclk);
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
+    rdata = apb_done_rdata;
+    error = apb_done_error;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
@@ -562,23 +578,26 @@ module ann_engine_tb;
     tap_shift(1'b0, MBIST_STATUS_BITS, '0, status);
   endtask
 
-  // Query stream
+  // Query stream; first_now offers beat 0 on the current falling edge
   task automatic send_packet(ann_query query, int tlast_beat, int beat_count, bit first_now = 1'b0);
+    int taken;
+    if (!first_now)
+      @(negedge clk);
     for (int b = 0; b < beat_count; b++) begin
       while (!(first_now && b == 0) && chance(query_gap_pct)) begin
-        query_tvalid <= 1'b0;
-        @(posedge clk);
-      end
-      query_tvalid <= 1'b1;
-      query_tdata <= (b <= 520) ? query.beat(b) : {4{random_word()}};
-      query_tlast <= (b == tlast_beat);
-      @(negedge clk);
-      while (query_tready !== 1'b1)
+        query_tvalid = 1'b0;
         @(negedge clk);
-      @(posedge clk);
+      end
+      query_tvalid = 1'b1;
+      query_tdata = (b <= 520) ? query.beat(b) : {4{random_word()}};
+      query_tlast = (b == tlast_beat);
+      taken = query_taken;
+      @(negedge clk);
+      while (query_taken == taken)
+        @(negedge clk);
     end
-    query_tvalid <= 1'b0;
-    query_tlast <= 1'b0;
+    query_tvalid = 1'b0;
+    query_tlast = 1'b0;
   endtask
 
   // Configuration as the bench has written it
@@ -636,7 +655,7 @@ module ann_engine_tb;
   task automatic wait_result(int target, int limit, string what);
     int waited = 0;
     while (results_done < target && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (results_done < target) begin
@@ -668,11 +687,11 @@ module ann_engine_tb;
   endtask
 
   task automatic pulse_rst_n(int low_cycles);
-    @(posedge clk);
-    rst_n <= 1'b0;
-    flush_expected();
+    @(negedge clk);
+    rst_n = 1'b0;
     clocks(low_cycles);
-    rst_n <= 1'b1;
+    flush_expected();
+    rst_n = 1'b1;
     total_queries = 0;
     total_rounds = 0;
     total_tested = 0;
@@ -687,10 +706,10 @@ module ann_engine_tb;
     trst_n = 1'b0;
     clocks(20);
     trst_n = 1'b1;
-    @(posedge pclk);
-    presetn <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     clocks(10);
     apb_read(REG_PARAMS, data);
     cand_depth = int'(data[7:0]);
@@ -817,7 +836,7 @@ module ann_engine_tb;
       send_packet(query, 520, 521);
       begin
         while (flash_req_cycle.size() == 0)
-          @(posedge clk);
+          @(negedge clk);
         $display("FIGURE busy_start_ns %0.1f", $realtime);
       end
     join
@@ -1025,7 +1044,7 @@ module ann_engine_tb;
     expect_search(query);
     send_packet(query, 520, 521);
     while (flash_req_cycle.size() < 12)
-      @(posedge clk);
+      @(negedge clk);
     pulse_rst_n(12);
     expect_quiet(3000, "after rst_n in mid-search");
     settle();
@@ -1035,8 +1054,8 @@ module ann_engine_tb;
     counters_check("after rst_n");
 
     // A packet offered in the first cycle after rst_n rises
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     clocks(10);
     query = new(32'h0800_0002, 32'h7002, 1'b0);
     expect_search(query);
@@ -1045,7 +1064,7 @@ module ann_engine_tb;
     total_tested = model.neighbors_tested + 1;
     total_scored = model.neighbors_scored + 1;
     total_reranked = model.nodes_reranked;
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     target = results_done + 1;
     send_packet(query, 520, 521, 1'b1);
     wait_result(target, 100000, "packet at the end of rst_n");
@@ -1056,7 +1075,7 @@ module ann_engine_tb;
     expect_search(query);
     send_packet(query, 520, 521);
     while (!result_tvalid)
-      @(posedge clk);
+      @(negedge clk);
     result_hold = 1'b1;
     clocks(20);
     pulse_rst_n(10);
@@ -1089,11 +1108,11 @@ module ann_engine_tb;
     expect_search(query);
     send_packet(query, 520, 521);
     while (flash_req_cycle.size() < 4)
-      @(posedge clk);
-    @(posedge pclk);
-    presetn <= 1'b0;
-    repeat (10) @(posedge pclk);
-    presetn <= 1'b1;
+      @(negedge clk);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (10) @(negedge pclk);
+    presetn = 1'b1;
 
     // An access in the first cycle after the reset ends
     apb_read(REG_LIST_SIZE, data);
@@ -1285,12 +1304,18 @@ module ann_engine_tb;
     apb_expect(REG_CTRL, '1, 32'd0, "CTRL after unmapped writes");
 
     // Unexpected flash beat and code response, offered in the first cycle after rst_n
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     clocks(10);
-    rst_n <= 1'b1;
-    flash_inject = 1'b1;
-    code_inject = 1'b1;
+    rst_n = 1'b1;
+    flash_injected = 1'b1;
+    flash_rsp_valid = 1'b1;
+    flash_rsp_slot = 3'd5;
+    flash_rsp_data = {8{random_word()}};
+    flash_rsp_last = 1'b1;
+    code_injected = 1'b1;
+    code_rsp_valid = 1'b1;
+    code_rsp_data = {4{random_word()}};
     clocks(200);
     if (flash_inject || flash_injected)
       miss("unexpected flash beat never taken");
@@ -1335,11 +1360,14 @@ module ann_engine_tb;
   end
 
   initial begin
-    logic [31:0] seed = 32'd1;
+    logic [31:0] seed;
+    logic [31:0] graph_seed;
+    seed = 32'd1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = mix(seed) | 32'd1;
-    graph = new(mix2(seed, 32'h6a09));
+    graph_seed = mix2(seed, 32'h6a09);
+    graph = new(graph_seed);
     $display("test %s seed %0d", test_name, seed);
     startup();
 
