@@ -16,7 +16,7 @@ export POST_CTS_TOOL_STEP := repair_clock_tree -max_skew 40
 # Opens, dead ends and loops in the routed metal
 export ROUTE_TOOL_CHECKS  := check_wiring
 
-BACKEND_DEPS = flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) tools/backend.mk
+BACKEND_DEPS = flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) $(wildcard constraints/*.sdc) tools/backend.mk
 
 # $(1) stage script, $(2) input database, $(3) output database
 RUN_BACKEND = mkdir -p $(PNR) && STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(3) \
