@@ -42,3 +42,11 @@ equiv: $(PNR)/place.odb.sum
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
 comma := ,
+
+# Every tool that the flow, the bench and the checks call
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy verilator openroad sta strm2gds signoff python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools found"
