@@ -44,6 +44,9 @@ export SYNTH_DIR := $(SYN)
 export PNR_DIR   := $(PNR)
 
 include tools/tools.mk
+include tools/backend.mk
+include tools/bench.mk
+include tools/checks.mk
 
 # Content stamps: each stage reruns when the content of its inputs changes,
 # not their dates. A stamp file is rewritten only when its hash moves.
@@ -52,13 +55,15 @@ stamp = $(shell mkdir -p $(dir $(1)); \
   | sha1sum | cut -d' ' -f1 > $(1).new; cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1))
 keep_sum = sha1sum < $(1) > $(1).sum.new; cmp -s $(1).sum.new $(1).sum && rm -f $(1).sum.new || mv $(1).sum.new $(1).sum
 
-$(call stamp,$(SYN)/inputs.stamp,$(RTL_FILES) $(FUNC_SDC) $(EXTRA_SDC) tools/synth.tcl tools/tools.mk,$(CAND_DEPTH) $(THREADS) $(SYNTH_LEAK_PRICE) $(DONT_USE))
-$(call stamp,$(PNR)/floorplan.stamp,flow/floorplan.tcl flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) tools/tools.mk,$(THREADS))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(FUNC_SDC) $(EXTRA_SDC)
+
+$(call stamp,$(SYN)/inputs.stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(CAND_DEPTH) $(THREADS) $(SYNTH_LEAK_PRICE) $(DONT_USE))
+$(call stamp,$(PNR)/floorplan.stamp,flow/floorplan.tcl flow/common.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk,$(THREADS))
 $(call stamp,$(PNR)/pdn.stamp,flow/pdn.tcl flow/common.tcl $(SETTINGS) tools/tools.mk,$(THREADS))
 $(call stamp,$(PNR)/scan.stamp,flow/scan_swap.tcl flow/common.tcl $(SETTINGS) tools/tools.mk,$(THREADS))
-$(call stamp,$(PNR)/place.stamp,flow/place.tcl flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(EXTRA_SDC) tools/tools.mk,$(THREADS))
+$(call stamp,$(PNR)/place.stamp,flow/place.tcl flow/common.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk,$(THREADS))
 
-.PHONY: all synth floorplan pdn scan place views picture clean
+.PHONY: all synth floorplan pdn scan place views place-picture clean check-floorplan ci
 all: place views
 
 synth: $(SYN)/$(TOP).v.sum
@@ -95,9 +100,17 @@ $(VIEWS)/%.lib: $(LIB_DIR)/%.lib Makefile
 	     { print }' $< > $@
 
 # Placement picture
-picture: $(PNR)/place.png
+place-picture: $(PNR)/place.png
 $(PNR)/place.png: $(PNR)/place.odb.sum flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(PNR)/picture.log
+
+# Floorplan and scan targets held on the placed design
+check-floorplan: $(PNR)/place.odb.sum
+	python3 scripts/check_floorplan.py --def $(PNR)/place.def
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci_checks.sh
 
 clean:
 	rm -rf $(SYN)/$(TOP).v* $(PNR) $(VIEWS)

@@ -16,6 +16,14 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# At speed scan_en is held at 0, so each chain's first flop takes D and never
+# its SI pin. The SI setup and hold checks still stand in the timer, which does
+# not disable them by the SE case value, so the tester's 5 ns arrival would fail
+# a 1 ns cycle on a path that cannot carry data.
+if {!$shift_mode} {
+    set_false_path -from [get_ports scan_in*]
+}
+
 # Shift, and the slow capture cycles between shifts, run on one tester clock
 if {$shift_mode} {
     set tester_inputs [get_ports {scan_en rst_n presetn}]

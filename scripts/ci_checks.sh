@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn, keeps going past a failure, and ends with
+# one summary line. A step that cannot run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/ann_engine.toml
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# Sign-off verdict lines: PARTIAL is the best that a partial run can give
+verdict() {
+  local log=$1
+  tail -n 1 "$log" | grep -q "SIGNOFF PARTIAL"
+}
+
+bench() {
+  signoff run "$config" --only lock,design,bench,mutants --out "$out/signoff_bench" -j 8 &&
+    verdict "$out/bench.log"
+}
+
+early() {
+  signoff run "$config" --early build/pnr/place.def --out "$out/signoff_early" -j 8 &&
+    verdict "$out/early.log"
+}
+
+step bench bench
+step place make --no-print-directory place
+step equiv make --no-print-directory equiv
+step early early
+step floorplan make --no-print-directory check-floorplan
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
