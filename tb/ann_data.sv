@@ -112,4 +112,55 @@ package ann_data_pkg;
     endfunction
   endclass
 
+  // The worked example of the specification (W 2, L 16, max_rounds 3, entry 100)
+  class ann_example extends ann_source;
+    id_queue_t links [logic [31:0]];
+    int code_index [logic [31:0]];
+    int vector_parts [logic [31:0]][$];
+    ann_search_input query;
+
+    function new();
+      logic [31:0] ids [7] = '{100, 7, 12, 30, 41, 55, 62};
+      int pq [7] = '{900, 400, 650, 1200, 300, 700, 800};
+      links[100] = '{7, 12, 30};
+      links[7] = '{100, 12, 41};
+      links[12] = '{7, 41, 55};
+      links[41] = '{7, 12};
+      links[55] = '{30, 62};
+      vector_parts[100] = '{124, 1};
+      vector_parts[7] = '{77, 10, 1, 1, 1};
+      vector_parts[12] = '{94, 8};
+      vector_parts[41] = '{72, 5, 1};
+      vector_parts[55] = '{94, 12, 4, 2, 2};
+      query = new();
+      query.entry_id = 100;
+      query.vector = '0;
+      for (int s = 0; s < 16; s++)
+        for (int c = 0; c < 256; c++)
+          query.tables[s][c] = '0;
+      foreach (ids[i]) begin
+        code_index[ids[i]] = i + 1;
+        query.tables[0][i + 1] = 16'(pq[i]);
+      end
+    endfunction
+
+    virtual function logic [1023:0] node_vector(logic [31:0] id);
+      logic [1023:0] vector = '0;
+      if (vector_parts.exists(id))
+        foreach (vector_parts[id][d])
+          vector[8*d +: 8] = 8'(vector_parts[id][d]);
+      return vector;
+    endfunction
+
+    virtual function void node_neighbors(logic [31:0] id, ref id_queue_t neighbors);
+      neighbors.delete();
+      if (links.exists(id))
+        neighbors = links[id];
+    endfunction
+
+    virtual function logic [127:0] node_code(logic [31:0] id);
+      return {120'd0, 8'(code_index[id])};
+    endfunction
+  endclass
+
 endpackage

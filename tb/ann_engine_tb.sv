@@ -398,6 +398,9 @@ module ann_engine_tb;
           void'(expected_result.pop_front());
         results_done++;
         last_result_cycle = cycle;
+        if (search_running)
+          busy_cycles += cycle - search_start_cycle;
+        search_running = 1'b0;
       end
     end
   end
@@ -441,9 +444,30 @@ module ann_engine_tb;
   logic [31:0] apb_done_rdata;
   logic apb_done_error;
 
-  always @(posedge clk)
-    if (query_tvalid && query_tready === 1'b1)
-      query_taken <= query_taken + 1;
+  // A search runs from the last beat of its packet to the last result beat, and
+  // query_tready must stay low all that time.
+  bit search_pending = 1'b0;
+  bit search_running = 1'b0;
+  longint search_start_cycle = 0;
+  longint busy_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      search_pending = 1'b0;
+      search_running = 1'b0;
+    end else begin
+      if (search_running && query_tready !== 1'b0)
+        miss("query_tready high while a search runs");
+      if (query_tvalid && query_tready === 1'b1) begin
+        query_taken <= query_taken + 1;
+        if (query_tlast && search_pending) begin
+          search_pending = 1'b0;
+          search_running = 1'b1;
+          search_start_cycle = cycle;
+        end
+      end
+    end
+  end
 
   always @(posedge pclk)
     if (apb_psel && apb_penable && apb_pready === 1'b1) begin
@@ -642,6 +666,7 @@ module ann_engine_tb;
     flash_req_cycle.delete();
     flash_req_round.delete();
     flash_waiting_at.delete();
+    search_pending = 1'b1;
     total_queries++;
     total_rounds += model.rounds;
     total_tested += model.neighbors_tested + 1;
@@ -692,6 +717,7 @@ module ann_engine_tb;
     clocks(low_cycles);
     flush_expected();
     rst_n = 1'b1;
+    busy_cycles = 0;
     total_queries = 0;
     total_rounds = 0;
     total_tested = 0;
@@ -724,12 +750,18 @@ module ann_engine_tb;
   endtask
 
   task automatic counters_check(string what);
+    logic [31:0] data;
     settle();
     apb_expect(REG_QUERIES, '1, 32'(total_queries), {what, " QUERIES"});
     apb_expect(REG_ROUNDS, '1, 32'(total_rounds), {what, " ROUNDS"});
     apb_expect(REG_NEIGHBORS_TESTED, '1, 32'(total_tested), {what, " NEIGHBORS_TESTED"});
     apb_expect(REG_NEIGHBORS_SCORED, '1, 32'(total_scored), {what, " NEIGHBORS_SCORED"});
     apb_expect(REG_NODES_RERANKED, '1, 32'(total_reranked), {what, " NODES_RERANKED"});
+
+    // Measured from the bench, between the last query beat and the last result beat
+    apb_read(REG_BUSY_CYCLES, data);
+    if (longint'(data) > busy_cycles + 2 * total_queries || longint'(data) + 2 * total_queries < busy_cycles)
+      miss($sformatf("%s BUSY_CYCLES reads %0d, the bench saw %0d cycles of search", what, data, busy_cycles));
   endtask
 
   // Graph shapes
@@ -818,6 +850,33 @@ module ann_engine_tb;
              last_index - first_index, final_round - 1, least_waiting);
   endfunction
 
+  // The model against the worked example of the specification
+  task automatic model_example_check();
+    ann_example example;
+    ann_model reference;
+    logic [31:0] expected_issue [5] = '{100, 7, 12, 41, 55};
+    int expected_slot [5] = '{0, 0, 1, 0, 1};
+    logic [31:0] expected_list [7] = '{41, 7, 12, 55, 62, 100, 30};
+    logic [63:0] expected_beat [5];
+    expected_beat = '{64'h0000_145A_0000_0029, {32'd6032, 32'd7}, {32'd8900, 32'd12}, {32'd9004, 32'd55},
+                      {32'd15377, 32'd100}};
+    example = new();
+    reference = new(64);
+    reference.configure(4'd2, 7'd16, 16'd3);
+    reference.search(example.query, example);
+    if (reference.issue_id.size() != 5)
+      miss($sformatf("model example: %0d records issued", reference.issue_id.size()));
+    for (int i = 0; i < 5 && i < reference.issue_id.size(); i++)
+      if (reference.issue_id[i] != expected_issue[i] || reference.issue_slot[i] != expected_slot[i])
+        miss($sformatf("model example: issue %0d is %0d slot %0d", i, reference.issue_id[i], reference.issue_slot[i]));
+    for (int i = 0; i < 7; i++)
+      if (i >= reference.cand_id.size() || reference.cand_id[i] != expected_list[i])
+        miss($sformatf("model example: candidate %0d differs", i));
+    for (int i = 0; i < 16; i++)
+      if (reference.result[i] !== ((i < 5) ? expected_beat[i] : '1))
+        miss($sformatf("model example: result beat %0d is %h", i, reference.result[i]));
+  endtask
+
   // Tests
   task automatic test_workload();
     ann_query query;
@@ -875,8 +934,8 @@ module ann_engine_tb;
     code_gap_pct = 30;
     result_ready_pct = 50;
     query_gap_pct = 20;
-    for (int q = 0; q < 5; q++) begin
-      write_config(4'(random_range(0, 15)), 7'(random_range(0, 127)), 16'(random_range(0, 4)));
+    for (int q = 0; q < 8; q++) begin
+      write_config(4'(random_range(0, 15)), 7'(random_range(0, 127)), 16'(random_range(0, 8)));
       flash_latency_min = random_range(1, 20);
       flash_latency_max = flash_latency_min + random_range(0, 60);
       dram_latency = random_range(8, 64);
@@ -1059,6 +1118,7 @@ module ann_engine_tb;
     clocks(10);
     query = new(32'h0800_0002, 32'h7002, 1'b0);
     expect_search(query);
+    busy_cycles = 0;
     total_queries = 1;
     total_rounds = model.rounds;
     total_tested = model.neighbors_tested + 1;
@@ -1369,6 +1429,7 @@ module ann_engine_tb;
     graph_seed = mix2(seed, 32'h6a09);
     graph = new(graph_seed);
     $display("test %s seed %0d", test_name, seed);
+    model_example_check();
     startup();
 
     case (test_name)
