@@ -24,7 +24,8 @@ $(TB_DIR)/xcheck.f: $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv
 	mkdir -p $(TB_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv) "-v $(KIT_SEQ)" > $@
 
-# A run's log is kept whatever its verdict; a run passes when its last line is BENCH PASS
+# A run's log is kept whatever its verdict. The simulator's own warnings may follow the
+# bench's verdict, so the last BENCH line is taken.
 TB_LOGS := $(addprefix $(TB_DIR)/run.,$(addsuffix .log,$(TB_RUNS)))
 
 $(TB_DIR)/run.%.log: $(TB_DIR)/bench.f
@@ -32,7 +33,7 @@ $(TB_DIR)/run.%.log: $(TB_DIR)/bench.f
 
 bench: $(TB_LOGS)
 	@failed=0; for log in $^; do \
-	  if tail -n 1 $$log | grep -q '^BENCH PASS$$'; then echo "pass  $$log"; \
+	  if grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 | grep -q PASS; then echo "pass  $$log"; \
 	  else echo "FAIL  $$log"; grep -E 'MISS' $$log | head -5; failed=1; fi; \
 	done; exit $$failed
 
