@@ -147,7 +147,7 @@ package ann_data_pkg;
     virtual function logic [1023:0] node_vector(logic [31:0] id);
       logic [1023:0] vector = '0;
       if (vector_parts.exists(id))
-        foreach (vector_parts[id][d])
+        for (int d = 0; d < vector_parts[id].size(); d++)
           vector[8*d +: 8] = 8'(vector_parts[id][d]);
       return vector;
     endfunction

@@ -174,6 +174,12 @@ module ann_engine_tb;
   int results_done = 0;
   longint last_result_cycle = 0;
 
+  // Search window seen at the query and result ports
+  bit search_pending = 1'b0;
+  bit search_running = 1'b0;
+  longint search_start_cycle = 0;
+  longint busy_cycles = 0;
+
   // Observed timing of the current search
   longint code_rsp_cycle[$];
   int code_rsp_round[$];
@@ -198,6 +204,7 @@ module ann_engine_tb;
   bit slot_delivered [8];
   int flash_current_slot = 0;
   bit flash_inject = 1'b0;
+  bit flash_format_fault = 1'b0;
   bit flash_injected = 1'b0;
   int flash_requests = 0;
 
@@ -248,6 +255,13 @@ module ann_engine_tb;
     beat = '0;
     beat[31:0] = id;
     beat[38:32] = 7'(count);
+
+    // A header that claims one neighbor beat more than is sent. With a whole number
+    // of beats sent, the neighbors the engine takes are still exactly the record's.
+    if (flash_format_fault && count % 8 == 0 && count > 0 && count < 64) begin
+      flash_format_fault = 1'b0;
+      beat[38:32] = 7'(count + 8);
+    end
     slot_data[slot].push_back(beat);
     slot_last[slot].push_back(1'b0);
     for (int j = 0; j < 4; j++) begin
@@ -445,11 +459,7 @@ module ann_engine_tb;
   logic apb_done_error;
 
   // A search runs from the last beat of its packet to the last result beat, and
-  // query_tready must stay low all that time.
-  bit search_pending = 1'b0;
-  bit search_running = 1'b0;
-  longint search_start_cycle = 0;
-  longint busy_cycles = 0;
+  // query_tready must stay low all that time
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -783,6 +793,7 @@ module ann_engine_tb;
   real neighbor_interval = 0.0;
   real rerank_interval = 0.0;
 
+  // Code responses of each round, first to last, over rounds with at most half visited
   function automatic void neighbor_figure();
     longint span = 0;
     longint intervals = 0;
@@ -980,8 +991,8 @@ module ann_engine_tb;
       list.push_back(pool[0][i / 2 + (i % 2) * (i % 3)]);
     end
     graph.fixed_neighbors[32'h0300_0000 - 1] = list;
-    foreach (pool[p]) begin
-      foreach (pool[p][i]) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < pool[p].size(); i++) begin
         list.delete();
         repeat (random_range(8, 64))
           list.push_back(pool[random_range(0, 1)][random_range(0, 95)]);
@@ -1216,6 +1227,7 @@ module ann_engine_tb;
   task automatic test_trst_n();
     ann_query query;
     logic [31:0] data;
+    logic [63:0] status;
     enable_engine();
     tap_reset();
     bist_start();
@@ -1230,6 +1242,10 @@ module ann_engine_tb;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
     check_idcode("right after trst_n");
+    tap_instruction(IR_MBIST_STATUS);
+    bist_status(status);
+    if (status[15:0] !== '0)
+      miss($sformatf("MBIST_STATUS after trst_n reads %h", status[15:0]));
     settle();
     for (int i = 0; i < 40; i++) begin
       apb_read(REG_STATUS, data);
@@ -1404,11 +1420,23 @@ module ann_engine_tb;
     query = new(32'h0c00_0002, 32'hb002, 1'b0);
     run_search(query, "counter search 2");
     counters_check("apb");
+
+    // A record whose last beat disagrees with its count
+    graph.neighbors_min = 16;
+    graph.neighbors_max = 16;
+    flash_format_fault = 1'b1;
+    query = new(32'h0c00_0003, 32'hb003, 1'b0);
+    run_search(query, "search with a short record");
+    if (flash_format_fault)
+      miss("no record was cut short");
+    settle();
+    apb_expect(REG_ERROR, '1, 32'h1 << ERROR_FLASH_FORMAT, "FLASH_FORMAT");
+    apb_write(REG_ERROR, 32'h1 << ERROR_FLASH_FORMAT);
     apb_read(REG_BUSY_CYCLES, data);
     if (data == 0 || data > 32'(cycle))
       miss($sformatf("BUSY_CYCLES reads %0d", data));
     apb_expect(REG_STATUS, 32'h1 << STATUS_BUSY, 32'd0, "STATUS.BUSY after searches");
-    apb_expect(REG_ERROR, '1, 32'd0, "ERROR after clean searches");
+    apb_expect(REG_ERROR, '1, 32'd0, "ERROR after clearing FLASH_FORMAT");
   endtask
 
   // Watchdog
