@@ -1231,28 +1231,35 @@ module ann_engine_tb;
     enable_engine();
     tap_reset();
     bist_start();
-    clocks(1000);
+    clocks(600);
     apb_expect(REG_STATUS, 32'h1 << STATUS_BIST_RUNNING, 32'h1 << STATUS_BIST_RUNNING, "BIST running");
     if (query_tready !== 1'b0)
       miss("query_tready high while BIST runs");
 
-    // trst_n alone aborts BIST; then the TAP is used at once
+    // trst_n alone, early in the run. STATUS is polled from 1 us after, well before
+    // a run that went on would end, while the TAP is used at once.
     @(negedge tck);
     trst_n = 1'b0;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
-    check_idcode("right after trst_n");
-    tap_instruction(IR_MBIST_STATUS);
-    bist_status(status);
-    if (status[15:0] !== '0)
-      miss($sformatf("MBIST_STATUS after trst_n reads %h", status[15:0]));
-    settle();
-    for (int i = 0; i < 40; i++) begin
-      apb_read(REG_STATUS, data);
-      if (data[STATUS_BIST_RUNNING] !== 1'b0)
-        miss("BIST running again after trst_n");
-      #150;
-    end
+    fork
+      begin
+        check_idcode("right after trst_n");
+        tap_instruction(IR_MBIST_STATUS);
+        bist_status(status);
+        if (status[15:0] !== '0)
+          miss($sformatf("MBIST_STATUS after trst_n reads %h", status[15:0]));
+      end
+      begin
+        #1000;
+        for (int i = 0; i < 60; i++) begin
+          apb_read(REG_STATUS, data);
+          if (data[STATUS_BIST_RUNNING] !== 1'b0)
+            miss("BIST still running after trst_n");
+          #150;
+        end
+      end
+    join
     if (query_tready !== 1'b1)
       miss("query_tready low after BIST was aborted");
 
