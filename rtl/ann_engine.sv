@@ -58,6 +58,7 @@ module ann_engine #(
   logic core_stage_rst_n;
   logic core_rst_n;
   logic port_rst_n;
+  logic clk_synced_rst_n;
   logic trst_sync_rst_n;
   logic bist_rst_n;
   logic apb_rst_n;
@@ -222,9 +223,10 @@ module ann_engine #(
 
   reset_sync u_clk_reset_sync (
     .clk       (clk),
-    .raw_rst_n (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (clk_sync_rst_n)
+    .raw_rst_n    (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (clk_sync_rst_n),
+    .synced_rst_n (clk_synced_rst_n)
   );
 
   // Port handshake flops enter reset one cycle ahead of the rest of the domain
@@ -237,9 +239,10 @@ module ann_engine #(
 
   reset_sync u_bist_reset_sync (
     .clk       (clk),
-    .raw_rst_n (trst_n),
-    .test_mode (test_mode),
-    .rst_n_out (trst_sync_rst_n)
+    .raw_rst_n    (trst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (trst_sync_rst_n),
+    .synced_rst_n ()
   );
 
   // In test mode the BIST follows rst_n, so scan capture sees it out of reset
@@ -247,9 +250,10 @@ module ann_engine #(
 
   reset_sync u_apb_reset_sync (
     .clk       (pclk),
-    .raw_rst_n (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .raw_rst_n    (presetn),
+    .test_mode    (test_mode),
+    .rst_n_out    (apb_rst_n),
+    .synced_rst_n ()
   );
 
   // clock gating
@@ -327,10 +331,12 @@ module ann_engine #(
 
   // A ready flop behind a stopped clock keeps its value, and a transfer taken at
   // that edge would be lost. Input readies are therefore held low unless the
-  // unit's clock passes the coming edge.
-  assign query_tready    = intake_tready && engine_enable;
-  assign flash_rsp_ready = fetch_rsp_ready && engine_enable;
-  assign code_rsp_ready  = scorer_rsp_ready && engine_enable;
+  // unit's clock passes the coming edge. They also drop as soon as the
+  // synchronized reset asserts: a ready frozen at 1 in idle would otherwise show
+  // for the one cycle in which reset opens the gate but has not yet reached it.
+  assign query_tready    = intake_tready && engine_enable && clk_synced_rst_n;
+  assign flash_rsp_ready = fetch_rsp_ready && engine_enable && clk_synced_rst_n;
+  assign code_rsp_ready  = scorer_rsp_ready && engine_enable && clk_synced_rst_n;
 
   // APB side
 

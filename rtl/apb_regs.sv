@@ -47,6 +47,7 @@ module apb_regs #(
   logic            mapped;
   logic [31:0]     read_value;
   logic            write_access;
+  logic            respond;
   logic [4:0]      error_flags;
   logic [4:0]      error_set;
   logic [3:0][1:0] error_seen;
@@ -78,15 +79,20 @@ module apb_regs #(
   end
 
   // bus response
+  // A transfer whose setup phase fell in reset is answered from its access
+  // phase, one wait state later, instead of waiting for a setup phase that has
+  // already passed.
+  assign respond = apb_psel && !apb_pready;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       apb_prdata  <= 32'd0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready  <= apb_psel && !apb_penable;
-      apb_pslverr <= apb_psel && !apb_penable && !mapped;
-      if (apb_psel && !apb_penable) begin
+      apb_pready  <= respond;
+      apb_pslverr <= respond && !mapped;
+      if (respond) begin
         apb_prdata <= (mapped && !apb_pwrite) ? read_value : 32'd0;
       end
     end

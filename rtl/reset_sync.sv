@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic synced_rst_n
 );
 
   logic stage1;
@@ -17,5 +18,8 @@ module reset_sync (
 
   // In test mode the tester drives the reset directly
   assign rst_n_out = test_mode ? raw_rst_n : stage2;
+
+  // Synchronized copy without the bypass, for logic that must come from flops
+  assign synced_rst_n = stage2;
 
 endmodule
