@@ -403,6 +403,11 @@ nothing.
 ``query_tready`` is low while a search runs (from its start until the last result beat has been accepted),
 while a BIST start is pending or a BIST runs, and while the intake is in reset.
 
+The engine stops its unit clocks when it is idle, so ``query_tready``, ``flash_rsp_ready`` and
+``code_rsp_ready`` are also low while the engine is idle. A valid offered on any of these ports wakes the
+clocks, and the ready rises within 8 ``clk`` cycles. A source must therefore wait for ready, as AXI4-Stream
+allows, and never for the ready before its own valid.
+
 Flash request
 -------------
 
@@ -705,7 +710,8 @@ reset. A reset by itself never creates a search, a BIST start or an ``ERROR`` bi
      - ``query_tready`` low. After reset the next beat is taken as a header, so a packet cut by the reset is
        dropped at its ``query_tlast`` and flagged.
      - Engine disabled. Packets are accepted and start no search until ``CTRL.ENABLE`` is set again.
-     - If a BIST was running, ``query_tready`` rises once it has been aborted.
+     - If a BIST was running, it is aborted and the intake takes packets again, with the wake-up of an idle
+       engine.
    * - Result stream
      - ``result_tvalid`` low. A packet cut short is not resumed, and ``RESULT_CUT`` is set.
      - A running search completes and sends its result.

@@ -612,9 +612,14 @@ module ann_engine_tb;
     tap_shift(1'b0, MBIST_STATUS_BITS, '0, status);
   endtask
 
-  // Query stream; first_now offers beat 0 on the current falling edge
+  // Query stream; first_now offers beat 0 on the current falling edge.
+  // With header_wait_limit set, the header must be taken within that many
+  // cycles of being offered; the limit applies to the next packet only.
+  int header_wait_limit = 0;
+
   task automatic send_packet(ann_query query, int tlast_beat, int beat_count, bit first_now = 1'b0);
     int taken;
+    int waited;
     if (!first_now)
       @(negedge clk);
     for (int b = 0; b < beat_count; b++) begin
@@ -626,10 +631,16 @@ module ann_engine_tb;
       query_tdata = (b <= 520) ? query.beat(b) : {4{random_word()}};
       query_tlast = (b == tlast_beat);
       taken = query_taken;
+      waited = 0;
       @(negedge clk);
-      while (query_taken == taken)
+      while (query_taken == taken) begin
+        waited++;
         @(negedge clk);
+      end
+      if (b == 0 && header_wait_limit > 0 && waited > header_wait_limit)
+        miss($sformatf("header taken %0d cycles after it was offered, limit %0d", waited, header_wait_limit));
     end
+    header_wait_limit = 0;
     query_tvalid = 1'b0;
     query_tlast = 1'b0;
   endtask
@@ -1260,8 +1271,9 @@ module ann_engine_tb;
         end
       end
     join
-    if (query_tready !== 1'b1)
-      miss("query_tready low after BIST was aborted");
+    // The intake is open again once the abort is done: an idle engine holds
+    // query_tready low and raises it when a header is offered.
+    header_wait_limit = 8;
 
     write_config(4'd4, 7'd32, 16'd5);
     graph.base = 32'h0a00_0000;
