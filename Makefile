@@ -43,6 +43,8 @@ export SIGNOFF_SDC_DIR ?= /opt/signoff
 export SYNTH_DIR := $(SYN)
 export PNR_DIR   := $(PNR)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/backend.mk
 include tools/bench.mk
