@@ -29,7 +29,7 @@ equiv: $(PNR)/place.odb.sum
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach l,$(EQ_LIBS),'$(realpath $(l))'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, pclk, tck]"; \
 	  echo "control_rule: off"; \
