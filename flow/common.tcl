@@ -12,7 +12,10 @@ proc read_kit {} {
 
 # Read the constraints with every object query made strict, so that a name
 # that matches nothing stops the run instead of dropping the constraint.
-proc read_constraints {} {
+proc read_constraints {{files {}} {mode {}}} {
+  if {$files eq {}} {
+    set files [concat $::env(FUNC_SDC) $::env(EXTRA_SDC)]
+  }
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query loose_$query
@@ -25,8 +28,12 @@ proc read_constraints {} {
     }]
   }
   set status [catch {
-    foreach sdc [concat $::env(FUNC_SDC) $::env(EXTRA_SDC)] {
-      read_sdc $sdc
+    foreach sdc $files {
+      if {$mode eq {}} {
+        read_sdc $sdc
+      } else {
+        read_sdc -mode $mode $sdc
+      }
     }
   } message]
   foreach query $queries {
@@ -170,4 +177,22 @@ proc clock_root {iterm} {
     set net [[lindex $inputs 0] getNet]
   }
   return ""
+}
+
+# Hold in the test modes: shift times clk against pclk on one tester clock,
+# and capture and mbist open the BIST registers' paths into the SRAM pins.
+# A mode's constraints replace the last mode's, so func is read again at the
+# end and stays the mode of the commands that follow.
+proc repair_hold_in_test_modes {margin} {
+  set constraints [file dirname $::env(FUNC_SDC)]
+  foreach mode {shift capture mbist} {
+    read_constraints [file join $constraints $mode.sdc] $mode
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    puts "hold repair in $mode mode"
+    repair_timing -hold -hold_margin $margin
+  }
+  read_constraints {} func_final
+  set_mode func_final
+  set_propagated_clock [all_clocks]
 }

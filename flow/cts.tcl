@@ -160,9 +160,15 @@ eval [tool_setting POST_CTS_TOOL_STEP]
 report_clock_latency -clocks clk -digits 1
 report_clock_skew -clocks clk -digits 1
 
+# The tree builder resizes root gates, whose larger scan enable pins then
+# load the scan_en tree, which only -case_ports repairs under func constraints
+repair_design -case_ports
+
 # Setup first, then hold, which pads the SRAM inputs in the macro channels
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+repair_hold_in_test_modes 10
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 check_macros

@@ -58,7 +58,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -case_ports
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
   foreach inst $fixed {

@@ -227,6 +227,9 @@ if {$longest - $shortest > 0.02 * $longest} {
 global_connect
 global_placement -timing_driven -skip_io -incremental -density $place_density
 
+# Every switching port gets a buffer of its own beside the pin
+buffer_ports -inputs -outputs
+
 # Repair: scan_en is held by case analysis, so its tree needs -case_ports
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

@@ -51,9 +51,11 @@ timing_summary "global route"
 
 # Repair on the routed estimates, then route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
+repair_hold_in_test_modes 5
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
