@@ -7,12 +7,13 @@ CHECKS  := $(BUILD)/checks
 SIM := $(POPPY) sim -nospecify --threads 4
 
 # Kit cell models. The kit ships RVT models only, so the LVT and SLVT names are
-# copies with the suffix changed and the shared primitives left out.
+# copies with the suffix changed and the shared primitives left out. Tap and
+# fill cells come from the kit's empty models.
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS   ?= $(foreach m,$(MACROS),models/$(m).v)
 
-$(CELL_MODELS): $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+$(CELL_MODELS): $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
 	mkdir -p $(dir $@)
 	cat $^ > $@.tmp
 	for vt in L SL; do \
