@@ -110,6 +110,18 @@ $(PNR)/place.png: $(PNR)/place.odb.sum flow/picture.tcl
 check-floorplan: $(PNR)/place.odb.sum
 	python3 scripts/check_floorplan.py --def $(PNR)/place.def
 
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
+# command, then the project's own checks on the final netlist. Every own check
+# runs even when one before it fails, and any failure fails the target.
+OWN_CHECKS := check-floorplan check-scan check-mbist check-slvt check-power xcheck clock_report
+
+.PHONY: signoff own-checks
+signoff: final views picture clock_report
+	signoff run signoff/$(TOP).toml -j 6 --out $(BUILD)/signoff/$(TOP); \
+	  status=$$?; make --no-print-directory -k own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 # Landing checks, as CI runs them
 ci:
 	scripts/ci_checks.sh
