@@ -192,6 +192,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
+# A chain may end on a pclk register, here the last flop of one chain. Its
+# scan_out is strobed only in shift, where clk and pclk are one tester clock.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_prdata"]
+to = ["scan_out"]
+reason = "end of a scan chain on a pclk register; scan_out is strobed only in shift, where clk and pclk come from one tester clock"
+
+# Allowed structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk, open while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["flash_req_data[35]", "flash_req_data[36]", "flash_req_data[37]", "flash_req_data[38]", "flash_req_data[39]", "flash_req_data[40]", "flash_req_data[41]", "flash_req_data[42]", "flash_req_data[43]", "flash_req_data[44]", "flash_req_data[45]", "flash_req_data[46]", "flash_req_data[47]", "flash_req_data[48]", "flash_req_data[49]", "flash_req_data[50]", "flash_req_data[51]", "flash_req_data[52]", "flash_req_data[53]", "flash_req_data[54]", "flash_req_data[55]", "flash_req_data[56]", "flash_req_data[57]", "flash_req_data[58]", "flash_req_data[59]", "flash_req_data[60]", "flash_req_data[61]", "flash_req_data[62]", "flash_req_data[63]"]
+reason = "the flash request word carries the node ID in bits 31:0 and the slot in bits 34:32; the rest is zero by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are whole 32-bit words with at most 16 defined bits, so the byte offset and the upper write data are not decoded"
+
 # Power
 [power]
 mode = "func"

@@ -22,8 +22,11 @@ def read_def(path):
             name = net.split()[0]
             if name not in straps:
                 continue
-            pattern = r"M9\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*\*\s+(-?\d+)\s*\)"
-            for width, x, start, end in re.findall(pattern, net):
+            # Upright straps, written as ( x y1 ) ( * y2 ) or ( x y1 ) ( x y2 )
+            pattern = r"M9\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\*|-?\d+)\s+(-?\d+)\s*\)"
+            for width, x, start, x_end, end in re.findall(pattern, net):
+                if x_end not in ("*", x):
+                    continue
                 straps[name].append((int(x) / units, int(width) / units, int(start) / units, int(end) / units))
     return (x1 - x0, y1 - y0), straps
 
@@ -34,14 +37,15 @@ def centred(length, pitch):
     return [start + index * pitch for index in range(count)]
 
 
-def bump_centres(die):
+def bump_centres(die, straps):
     # VDD and VSS rows alternate 25 um apart, so each rail has bumps at a 50 um pitch both ways.
-    columns = centred(die[0], PITCH)
+    # Each rail's bumps sit over its own M9 straps, which the grid lays at that pitch.
     rows = centred(die[1], PITCH / 2)
-    return {
-        "VDD": [(x, y) for y in rows[0::2] for x in columns],
-        "VSS": [(x, y) for y in rows[1::2] for x in columns],
-    }
+    centres = {}
+    for rail, first in (("VDD", 0), ("VSS", 1)):
+        columns = sorted(x for x, width, start, end in straps[rail]) or centred(die[0], PITCH)
+        centres[rail] = [(x, y) for y in rows[first::2] for x in columns]
+    return centres
 
 
 def footprint_points(centre, straps):
@@ -75,7 +79,7 @@ def main():
         "[power.sources]",
     ]
     counts = []
-    for rail, centres in bump_centres(die).items():
+    for rail, centres in bump_centres(die, straps).items():
         points = []
         for centre in centres:
             points.extend(footprint_points(centre, straps[rail]))
