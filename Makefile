@@ -31,7 +31,9 @@ export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 export TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
-export DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7*
+# The full adder's pins draw V1 cuts closer corner to corner than the kit's
+# deck allows (V1.S.2), which the router's rules do not see, so it is barred.
+export DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*
 export SYNTH_LEAK_PRICE ?= 0.04
 
 # Sources

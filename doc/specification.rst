@@ -389,8 +389,8 @@ Floorplan
 =========
 
 The outline is a rectangle 1.5 times as wide as it is tall, at 54% utilization, counting standard cells, tap
-cells and macros over the core area. It is fixed at RTL freeze from the measured cell area. Until then the
-outline below is an estimate.
+cells and macros over the core area. It was fixed at RTL freeze from the cell area that synthesis measured,
+with ``CAND_DEPTH`` at 48.
 
 .. list-table::
    :header-rows: 1
@@ -399,15 +399,12 @@ outline below is an estimate.
    * - Item
      - Area (um\ :sup:`2`)
      - Basis
-   * - 10,000 scan flops
-     - 3,600
-     - ``SDFHx1`` is 1.35 x 0.27 um
-   * - 40,000 other cells
-     - 3,200
-     - about 0.08 um\ :sup:`2` each
+   * - 58,092 cells, 14,320 of them registers
+     - 9,446
+     - synthesis at the slow corner, flops swapped for scan flops
    * - Tap cells
-     - 130
-     - one every 25 um in about 455 rows
+     - 148
+     - estimated before placement (159 um\ :sup:`2` as placed)
    * - 8 x ``fakeram7_256x32``
      - 2,809
      - 8.36 x 42.0 um
@@ -418,13 +415,34 @@ outline below is an estimate.
      - 1,404
      - 16.72 x 42.0 um
    * - Total
-     - 12,270
+     - 14,931
      -
 
-At 54% the core needs 12,270 / 0.54 = 22,720 um\ :sup:`2`. A 1.5:1 rectangle of that area is
-sqrt(22,720 / 1.5) = 123 um tall and 185 um wide. With 30,000 other cells the same sum gives about 178 x 119 um,
-so the outline has little margin on the high side of the cell count. Macros take 23% of the core, and the
-standard cells fill about 40% of the rest.
+At 54% the core needs 14,931 / 0.54 = 27,650 um\ :sup:`2`. A 1.5:1 rectangle of that area is
+sqrt(27,650 / 1.5) = 135.8 um tall and 203.7 um wide. On the row and site grid (0.27 um rows, 0.054 um sites)
+this gives 504 rows of 3,772 sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Core
+     - 203.688
+     - 136.080
+     - 27,718
+   * - Die (2.16 um margin)
+     - 208.008
+     - 140.400
+     - 29,204
+
+The core is 53.9% full at the floorplan, before the clock tree and repair add cells. The plan had estimated
+185 x 123 um for about 10,000 registers. The design has about 14,300, because the filter's write buffers and
+pass queue, the scorer's 36-entry ID queue and the scan observe registers in the SRAM wrappers are larger than
+the first count, so the outline grew by about a fifth. Macros take 19% of the core.
 
 Pins are placed on M4 on the west and east edges and on M5 on the north and south edges.
 
@@ -638,5 +656,5 @@ in which at most half the neighbors are visited. The run prints the visited frac
 records wait. The DRAM model of the workload run answers with a 64-cycle round trip at the pins. The same run
 gives the switching activity for the power check.
 
-No figure in this document has been measured yet. The outline, cell counts, macro power and every SRAM timing
-figure are estimates until RTL freeze and the first sign-off run.
+The outline and cell counts above were measured at RTL freeze. Macro power and every SRAM timing figure remain
+estimates, because the platform gives typical views of the macros only.
