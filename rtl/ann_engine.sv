@@ -51,7 +51,7 @@ module ann_engine #(
 );
 
   localparam logic [26:0] CONFIG_DEFAULT = {16'd64, 7'd32, 4'd4};
-  localparam int          STATUS_WIDTH   = 1 + 8 + 4 + 6 * 32;
+  localparam int          STATUS_WIDTH   = 4 + 4 + 6 * 32;
 
   // resets
   logic clk_sync_rst_n;
@@ -93,8 +93,7 @@ module ann_engine #(
   logic [STATUS_WIDTH-1:0] status_held;
   logic [STATUS_WIDTH-1:0] status_apb;
   logic                    status_updated;
-  logic                    status_restarted_core;
-  logic                    status_restarted;
+  logic                    status_loaded;
   logic                    result_active_seen;
   logic                    core_reset_seen_n;
 
@@ -123,7 +122,7 @@ module ann_engine #(
   logic       bist_clear;
 
   // events
-  logic [3:0][1:0] error_count;
+  logic [3:0]      error_pending;
   logic [3:0]      error_event;
   logic [5:0]      count_event;
   logic [5:0][31:0] counter;
@@ -358,9 +357,8 @@ module ann_engine #(
     .list_size          (apb_list_size),
     .max_rounds         (apb_max_rounds),
     .status_updated     (status_updated),
-    .status_restarted   (status_restarted),
-    .status_bits        (status_apb[STATUS_WIDTH-10:STATUS_WIDTH-13]),
-    .error_counts       (status_apb[STATUS_WIDTH-2:STATUS_WIDTH-9]),
+    .status_bits        (status_apb[STATUS_WIDTH-5:STATUS_WIDTH-8]),
+    .error_pending      (status_apb[STATUS_WIDTH-1:STATUS_WIDTH-4]),
     .counters           (status_apb[191:0]),
     .result_active_seen (result_active_seen),
     .core_reset_seen_n  (core_reset_seen_n)
@@ -384,6 +382,7 @@ module ann_engine #(
     .data_in   ({apb_max_rounds, apb_list_size, apb_beam_width}),
     .ack_in    (config_ack),
     .request   (config_request),
+    .loaded    (),
     .held_data (config_held)
   );
 
@@ -409,19 +408,8 @@ module ann_engine #(
   end
 
   // status and counters, clk to pclk
-  // The first snapshot after a core reset is marked, so the APB side compares
-  // its error counts with zero.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      status_restarted_core <= 1'b1;
-    end else if (status_request) begin
-      status_restarted_core <= 1'b0;
-    end
-  end
-
   assign status_snapshot = {
-    status_restarted_core,
-    error_count,
+    error_pending,
     config_synced,
     bist_running,
     enable_synced,
@@ -437,6 +425,7 @@ module ann_engine #(
     .data_in   (status_snapshot),
     .ack_in    (status_ack),
     .request   (status_request),
+    .loaded    (status_loaded),
     .held_data (status_held)
   );
 
@@ -451,8 +440,6 @@ module ann_engine #(
     .data_out   (status_apb),
     .updated    (status_updated)
   );
-
-  assign status_restarted = status_apb[STATUS_WIDTH-1];
 
   // result cut: the raw core reset seen during a result packet
   sync_2ff u_result_active_sync (
@@ -469,7 +456,9 @@ module ann_engine #(
 
   // event counts
 
-  // 2-bit wrapping counts, in the order of the ERROR register
+  // Error events, in the order of the ERROR register. Each stays pending until
+  // a status snapshot has taken it, so events between two snapshots are never
+  // lost, however many come.
   assign error_event[0] = framing_error && engine_clocked;
   assign error_event[1] = flash_unexpected && engine_clocked;
   assign error_event[2] = flash_format && engine_clocked;
@@ -478,9 +467,11 @@ module ann_engine #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (!core_rst_n) begin
-        error_count[i] <= 2'd0;
+        error_pending[i] <= 1'b0;
       end else if (error_event[i]) begin
-        error_count[i] <= error_count[i] + 2'd1;
+        error_pending[i] <= 1'b1;
+      end else if (status_loaded) begin
+        error_pending[i] <= 1'b0;
       end
     end
   end

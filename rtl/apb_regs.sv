@@ -21,9 +21,8 @@ module apb_regs #(
   output logic [6:0]       list_size,
   output logic [15:0]      max_rounds,
   input  logic             status_updated,
-  input  logic             status_restarted,
   input  logic [3:0]       status_bits,
-  input  logic [3:0][1:0]  error_counts,
+  input  logic [3:0]       error_pending,
   input  logic [5:0][31:0] counters,
   input  logic             result_active_seen,
   input  logic             core_reset_seen_n
@@ -50,8 +49,6 @@ module apb_regs #(
   logic            respond;
   logic [4:0]      error_flags;
   logic [4:0]      error_set;
-  logic [3:0][1:0] error_seen;
-  logic            counts_primed;
   logic            active_before;
 
   // The low two address bits are ignored; accesses are whole words.
@@ -118,32 +115,19 @@ module apb_regs #(
     end
   end
 
-  // error events from the mirrored counts
-  // After an APB reset the first snapshot only primes the comparison. A snapshot
-  // taken first after a core reset is compared with zero, because the core counts
-  // restart there.
+  // error events from the mirrored pending bits
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (status_restarted) begin
-        error_set[i] = status_updated && (error_counts[i] != 2'd0);
-      end else begin
-        error_set[i] = status_updated && counts_primed && (error_counts[i] != error_seen[i]);
-      end
+      error_set[i] = status_updated && error_pending[i];
     end
     error_set[4] = !core_reset_seen_n && active_before;
   end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      error_seen    <= '0;
-      counts_primed <= 1'b0;
       active_before <= 1'b0;
     end else begin
       active_before <= result_active_seen;
-      if (status_updated) begin
-        error_seen    <= error_counts;
-        counts_primed <= 1'b1;
-      end
     end
   end
 

@@ -7,6 +7,7 @@ module cdc_mirror_tx #(
   input  logic [WIDTH-1:0] data_in,
   input  logic             ack_in,
   output logic             request,
+  output logic             loaded,
   output logic [WIDTH-1:0] held_data
 );
 
@@ -21,6 +22,7 @@ module cdc_mirror_tx #(
 
   // A new snapshot goes out once the previous handshake has fully returned to zero
   assign load = rst_n && !request && !ack_seen;
+  assign loaded = load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
