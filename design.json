@@ -83,7 +83,7 @@
       "+test=rst",
       "+test=preset",
       "+test=trst",
-      "+test=mbist",
+      "+test=mbist +macro_fault_ns=40000",
       "+test=apb"
     ]
   },

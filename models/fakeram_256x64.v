@@ -18,11 +18,22 @@ module fakeram_256x64 (
   reg    [63:0] rd_out;
   reg    [63:0] memory [0:255];
 
+  // Fault for the BIST tests: with +macro_fault_ns=T, bit 0 of word 0 is
+  // stuck at 0 from time T on.
+  real fault_ns;
+  reg  fault_armed;
+
+  initial fault_armed = $value$plusargs("macro_fault_ns=%f", fault_ns);
+
   // The output holds its last read while the macro is idle or writing.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        memory[addr_in] <= wd_in;
+        if (fault_armed && $realtime >= fault_ns && addr_in == 0) begin
+          memory[addr_in] <= wd_in & ~1;
+        end else begin
+          memory[addr_in] <= wd_in;
+        end
       end else begin
         rd_out <= memory[addr_in];
       end

@@ -969,6 +969,20 @@ module ann_engine_tb;
       query = new(graph.base + 32'(q), 32'h2000 + 32'(q), graph.coarse);
       run_search(query, $sformatf("random query %0d", q));
     end
+
+    // A long search with a list size off the 8-entry grid, so that selection
+    // reaches past the first 16 entries with the limit falling inside a group
+    write_config(4'd2, 7'd20, 16'd40);
+    flash_latency_min = 2;
+    flash_latency_max = 30;
+    dram_latency = 24;
+    graph.base = 32'h02f0_0000;
+    graph.space = 4000;
+    graph.neighbors_min = 16;
+    graph.neighbors_max = 40;
+    graph.coarse = 1'b0;
+    query = new(graph.base + 32'd9, 32'h2009, 1'b0);
+    run_search(query, "random long query with L 20");
     counters_check("random");
   endtask
 
@@ -1285,6 +1299,7 @@ module ann_engine_tb;
   endtask
 
   task automatic test_mbist();
+    real fault_ns;
     ann_query query;
     logic [63:0] status;
     logic [31:0] data;
@@ -1341,6 +1356,24 @@ module ann_engine_tb;
       miss($sformatf("held BIST gave status %h", status[15:0]));
     query = new(32'h0b00_0002, 32'ha002, 1'b0);
     run_search(query, "search after BIST");
+
+    // With +macro_fault_ns the macro models hold bit 0 of word 0 at 0 from that
+    // time on, in every macro, and a last BIST run must flag all fourteen.
+    if ($value$plusargs("macro_fault_ns=%f", fault_ns)) begin
+      while ($realtime < fault_ns)
+        clocks(100);
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift(1'b0, 1, 64'd1, status);
+      tap_instruction(IR_MBIST_STATUS);
+      started = cycle;
+      status = '0;
+      while (status[0] !== 1'b1 && cycle - started < 20000)
+        bist_status(status);
+      if (status[0] !== 1'b1 || status[15:2] !== 14'h3fff)
+        miss($sformatf("BIST with a stuck bit in every macro gave status %h", status[15:0]));
+    end else begin
+      miss("the mbist run needs +macro_fault_ns");
+    end
   endtask
 
   task automatic test_apb();
@@ -1426,6 +1459,19 @@ module ann_engine_tb;
     apb_expect(REG_ERROR, '1, 32'h1 << ERROR_CODE_UNEXPECTED, "ERROR after clearing FLASH_UNEXPECTED");
     apb_write(REG_ERROR, 32'h1 << ERROR_CODE_UNEXPECTED);
     apb_expect(REG_ERROR, '1, 32'd0, "ERROR after clearing CODE_UNEXPECTED");
+
+    // Four unexpected beats in a row, well inside one status round trip: an
+    // event count that wraps would hide them, the flag must not
+    repeat (4) begin
+      flash_inject = 1'b1;
+      @(negedge clk);
+      while (flash_inject || flash_injected)
+        @(negedge clk);
+    end
+    settle();
+    apb_expect(REG_ERROR, '1, 32'h1 << ERROR_FLASH_UNEXPECTED, "four unexpected beats in a row");
+    apb_write(REG_ERROR, 32'h1 << ERROR_FLASH_UNEXPECTED);
+    apb_expect(REG_ERROR, '1, 32'd0, "ERROR after clearing the four beats");
 
     // Counters after searches
     enable_engine();
