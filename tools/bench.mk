@@ -12,7 +12,7 @@ KIT_SEQ     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One name a run, commas between plusargs, as design.json lists them
 TB_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=bloom test=short test=dram \
-           test=framing test=rst test=preset test=trst test=mbist test=apb
+           test=framing test=rst test=preset test=trst test=mbist,macro_fault_ns=40000 test=apb
 
 .PHONY: bench bench-verilator xcheck bench-signoff
 
