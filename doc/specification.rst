@@ -399,8 +399,8 @@ with ``CAND_DEPTH`` at 48.
    * - Item
      - Area (um\ :sup:`2`)
      - Basis
-   * - 58,092 cells, 14,320 of them registers
-     - 9,446
+   * - 58,462 cells, 14,296 of them registers
+     - 9,469
      - synthesis at the slow corner, flops swapped for scan flops
    * - Tap cells
      - 148
@@ -415,12 +415,12 @@ with ``CAND_DEPTH`` at 48.
      - 1,404
      - 16.72 x 42.0 um
    * - Total
-     - 14,931
+     - 14,954
      -
 
-At 54% the core needs 14,931 / 0.54 = 27,650 um\ :sup:`2`. A 1.5:1 rectangle of that area is
-sqrt(27,650 / 1.5) = 135.8 um tall and 203.7 um wide. On the row and site grid (0.27 um rows, 0.054 um sites)
-this gives 504 rows of 3,772 sites:
+At 54% the core needs 14,954 / 0.54 = 27,693 um\ :sup:`2`. A 1.5:1 rectangle of that area is
+sqrt(27,693 / 1.5) = 135.9 um tall and 203.8 um wide. On the row and site grid (0.27 um rows, 0.054 um sites)
+this gives 504 rows of 3,775 sites:
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +431,13 @@ this gives 504 rows of 3,772 sites:
      - Height (um)
      - Area (um\ :sup:`2`)
    * - Core
-     - 203.688
+     - 203.850
      - 136.080
-     - 27,718
+     - 27,740
    * - Die (2.16 um margin)
-     - 208.008
+     - 208.170
      - 140.400
-     - 29,204
+     - 29,227
 
 The core is 53.9% full at the floorplan, before the clock tree and repair add cells. The plan had estimated
 185 x 123 um for about 10,000 registers. The design has about 14,300, because the filter's write buffers and

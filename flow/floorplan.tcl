@@ -51,6 +51,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+
+# The outline was frozen with the RTL. The derived size is still printed, so a
+# netlist that has drifted from it shows, but the frozen rows and sites stand.
+if {[info exists frozen_rows]} {
+  puts [format "outline: derived %d rows of %d sites, frozen %d rows of %d sites" $rows $sites $frozen_rows $frozen_sites]
+  set rows $frozen_rows
+  set sites $frozen_sites
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_space}]

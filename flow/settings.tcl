@@ -3,6 +3,9 @@
 # floorplan
 set utilization      0.54
 set aspect_ratio     1.5
+# outline at RTL freeze: core 203.850 x 136.080 um, die 208.170 x 140.400 um
+set frozen_rows      504
+set frozen_sites     3775
 set core_space       2.16
 set macro_halo       1.08
 set pair_channel     10.8

@@ -1,5 +1,5 @@
 # Written by signoff/bump_sources.py from build/pnr/final.def; do not edit.
-# Die 208.01 x 140.40 um, bumps at 50 um pitch per rail, 16 um footprints on M9.
+# Die 208.17 x 140.40 um, bumps at 50 um pitch per rail, 16 um footprints on M9.
 [power.sources]
 VDD = [
   ["M9", 14.660, 12.200],
