@@ -29,19 +29,19 @@ First review
      - high
      - Blocked filter. One hash picks macro, word and two bits, tests go one a cycle, and write-backs are posted
        with forwarding.
-     - ``workload`` (``neighbor_interval_cycles`` with its visited fraction), ``collide``
+     - ``workload`` (``neighbor_interval_cycles`` with its visited fraction), ``bloom``
    * - 2
      - With all neighbors visited, a round's eight records are consumed in about 80 cycles while re-rank needs
        128. The next round reissued slot 7 and, with fast flash, overwrote a vector re-rank had not read.
      - high
      - A slot is free only after re-rank has read its vector and the filter its neighbors.
-     - ``short_records``
+     - ``short``
    * - 3
      - The Bloom clear ends at cycle 256 and the entry's code returned about cycle 290, while table beats are
        written until cycle 520. The entry's lookups met intake writes on single-port SRAMs.
      - high
      - The entry's lookups come after the last table beat. The code request now also waits for it (row 15).
-     - ``fast_dram``
+     - ``dram``
    * - 4
      - A record's vector was sent only after the previous record's 64 neighbors had been tested, so re-rank
        started one vector every 64 to 128 cycles.
@@ -61,19 +61,19 @@ First review
      - high
      - Four-phase handshakes that reset to no request on both sides, receivers loading their edge detector in
        reset, and ``trst_n`` brought into ``clk`` through its own synchronizer to abort a BIST.
-     - ``reset_core``, ``reset_apb``, ``reset_tap``, ``crossings``
+     - ``rst``, ``preset``, ``trst``, ``crossings``
    * - 7
      - At power-up the ungated wake logic reset first and turned every root gate off, so the gated units saw no
        edge during reset and ``query_tready`` stayed unknown.
      - high
      - The synchronized reset forces every root gate on, and ``rst_n`` is held low for at least 8 cycles.
-     - ``xcheck``, ``reset_core``
+     - ``xcheck``, ``rst``
    * - 8
      - Two edges after ``rst_n`` fell the intake was cleared while the registered ``query_tready`` was still 1,
        so a beat was taken and lost.
      - high
      - Valid and ready flops enter reset one cycle before the rest of the domain and leave it with the rest.
-     - Port assertions in every run, ``reset_core``, ``reset_apb``, ``reset_tap`` (transfer in the first cycle
+     - Port assertions in every run, ``rst``, ``preset``, ``trst`` (transfer in the first cycle
        after reset)
    * - 9
      - ``mbist`` had no ``pclk`` and left ``test_mode`` and ``scan_en`` free, so the APB bank was unclocked and
@@ -87,7 +87,7 @@ First review
      - medium
      - ``query_tlast`` frames the packet, and a bad packet is dropped up to its ``tlast`` and flagged. A result
        cut by a reset is flagged too.
-     - ``tlast``, ``reset_core``
+     - ``framing``, ``rst``
    * - 11
      - Sign-off adds the stated macro power to the macro Liberty, which already gives about 2.8 mW a clock pin.
        The 23 mW of macros became about 73 mW against the 2.4% drop limit.
@@ -120,7 +120,7 @@ Second review
      - high
      - The enable crosses as a level through a two-flop synchronizer, so the core follows the register after
        either reset alone.
-     - ``reset_core``, ``reset_apb``, ``apb``
+     - ``rst``, ``preset``, ``apb``
    * - 14
      - Transition test could not cover the logic next to the 14 SRAMs. The wrappers had no scan bypass, SRAM
        outputs were unknown in capture and the SRAM input paths were unobserved.
@@ -134,7 +134,7 @@ Second review
      - high
      - The entry's code request is sent only after the last beat has shown the packet good and the search has
        started.
-     - ``tlast``, ``fast_dram``
+     - ``framing``, ``dram``
    * - 16
      - ``trst_n`` held the BIST logic in reset throughout scan test, so its faults escaped capture.
      - medium

@@ -11,6 +11,18 @@ Run                    Stage       WNS (ps)   TNS (ns)   Hold      Overflow     
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 place_first_design     placement   -263.7     -303.4     +21.0     130% peak, 1% > 100  n/a    15849 (55%)
 place_setup_repair     placement   +118.8     0.0        +20.6     130% peak, 1% > 100  n/a    15922 (55%)
+route_scan_budgets     global      -4147.5    -66.3      -32.7     none                 n/a    n/a
+route_first            final       +48.9      0.0        +8.5      18, absorbed         0      15632 (56%)
+route_test_mode_hold   final       +23.3      0.0        +9.4      18, absorbed         164    n/a
+route_no_full_adder    final       +9.8       0.0        +9.7      18, absorbed         n/a    15860 (57%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
-Records: ``place_first.rst``.
+From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
+extraction and hold is at FF; DRC is the router's count, except for
+``route_test_mode_hold``, where it is the kit deck's V1.S.2 count in the
+windows that sign-off ran. Overflow is that of global route on the reduced
+capacity, which detailed routing absorbed.
+
+Records: ``cand_depth.rst`` (list depth), ``place_first.rst``,
+``route_first.rst`` (scan port budgets, first GDS), ``signoff_first.rst``
+(first whole sign-off, test-mode hold, port buffers, the full adder, mutants).
