@@ -14,7 +14,7 @@ place_setup_repair     placement   +118.8     0.0        +20.6     130% peak, 1%
 route_scan_budgets     global      -4147.5    -66.3      -32.7     none                 n/a    n/a
 route_first            final       +48.9      0.0        +8.5      18, absorbed         0      15632 (56%)
 route_test_mode_hold   final       +23.3      0.0        +9.4      18, absorbed         164    n/a
-route_no_full_adder    final       +9.8       0.0        +9.7      18, absorbed         n/a    15860 (57%)
+route_no_full_adder    final       +9.8       0.0        +9.7      166, absorbed        n/a    15696 (57%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
