@@ -46,6 +46,7 @@ def report_power(log_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", default="", help="extracted parasitics; without them, placement estimates from --def")
     parser.add_argument("--def", dest="def_file", default="")
     parser.add_argument("--top", default="ann_engine")
     parser.add_argument("--workload-log", required=True)
@@ -64,7 +65,7 @@ def main():
     args = parser.parse_args()
 
     for path in [args.netlist, args.workload_log, args.workload_vcd, args.shift_log, args.shift_vcd,
-                 args.func_sdc, args.shift_sdc, args.limits] + ([args.def_file] if args.def_file else []):
+                 args.func_sdc, args.shift_sdc, args.limits] + ([args.spef] if args.spef else [args.def_file]):
         if not os.path.exists(path):
             raise SystemExit(f"power: missing input {path}")
     os.makedirs(args.work, exist_ok=True)
@@ -86,7 +87,7 @@ def main():
     for name, sdc, scope in (("busy", args.func_sdc, args.workload_scope), ("idle", args.func_sdc, args.workload_scope),
                              ("shift", args.shift_sdc, args.shift_scope)):
         env = dict(os.environ, POWER_LIBS=" ".join(args.libs), POWER_LEFS=" ".join(args.lefs), POWER_RC=args.rc,
-                   POWER_NETLIST=args.netlist, POWER_DEF=args.def_file, POWER_TOP=args.top, POWER_SDC=sdc,
+                   POWER_NETLIST=args.netlist, POWER_SPEF=args.spef, POWER_DEF=args.def_file, POWER_TOP=args.top, POWER_SDC=sdc,
                    POWER_SAIF=saif[name], POWER_SCOPE=scope.replace(".", "/"))
         log_path = os.path.join(args.work, f"{name}.power.log")
         with open(log_path, "w") as log:
@@ -110,7 +111,8 @@ def main():
     macro_full = sum(figure * len(re.findall(rf"^\s*{name}\s", text, re.M)) for name, figure in macro_mw.items())
     macro_share = {"busy": 1.0, "idle": 0.0, "shift": clock_mhz["shift"] / clock_mhz["busy"]}
 
-    print(f"netlist {args.netlist}, wires {'estimated from ' + args.def_file if args.def_file else 'not counted'}")
+    wires = f"extracted ({args.spef})" if args.spef else f"estimated from the placement ({args.def_file})"
+    print(f"netlist {args.netlist}, wires {wires}")
     print("corner TT (typical Liberty), the corner of the power and IR checks")
     print()
     print(f"{'window':<7}{'span ns':>9}{'clk MHz':>9}{'seq mW':>9}{'comb mW':>9}{'clock mW':>10}"

@@ -1,4 +1,4 @@
-# Power of one activity window: netlist or placed DEF, SDC and SAIF from the environment
+# Power of one activity window at the typical corner
 
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
@@ -8,17 +8,15 @@ foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
 
-# A placed design gets wire loads from its placement, a bare netlist from pin loads alone
-if {$::env(POWER_DEF) ne ""} {
-  read_def $::env(POWER_DEF)
-} else {
+# Wires from the router's extraction, else from placement estimates
+if {$::env(POWER_SPEF) ne ""} {
   read_verilog $::env(POWER_NETLIST)
   link_design $::env(POWER_TOP)
-}
-
-read_sdc $::env(POWER_SDC)
-
-if {$::env(POWER_DEF) ne ""} {
+  read_sdc $::env(POWER_SDC)
+  read_spef $::env(POWER_SPEF)
+} else {
+  read_def $::env(POWER_DEF)
+  read_sdc $::env(POWER_SDC)
   source $::env(POWER_RC)
   estimate_parasitics -placement
 }

@@ -192,6 +192,8 @@ def convert(vcd_path, netlist_path, scope_path, requested):
                 out.write(f"({escape(net)} {activity[slot]})\n")
             out.write(")\n")
             for instance, pins in instances:
+                if not pins:
+                    continue
                 out.write(f"(INSTANCE {escape(instance)}\n(NET\n")
                 for pin, net in pins:
                     out.write(f"({pin} {activity[slot_of[net]]})\n")
@@ -202,15 +204,68 @@ def convert(vcd_path, netlist_path, scope_path, requested):
     return results
 
 
+# Identifier codes skip the characters that a format string or an SV string would take as escapes
+CODE_CHARS = [chr(c) for c in range(33, 127) if chr(c) not in '%\\"']
+
+
+def code(index):
+    text = ""
+    while True:
+        text += CODE_CHARS[index % len(CODE_CHARS)]
+        index //= len(CODE_CHARS)
+        if index == 0:
+            return text
+
+
+def write_recorder(netlist_path, scope_path, sv_path, vcd_path):
+    """Write a module that logs every net of the netlist to a VCD, and that VCD's header."""
+    nets = sorted({net for _, pins in read_netlist(netlist_path) for _, net in pins})
+    scope = scope_path.split(".")
+    with open(vcd_path, "w") as vcd:
+        vcd.write("$timescale 1 ps $end\n")
+        for level in scope:
+            vcd.write(f"$scope module {level} $end\n")
+        for index, net in enumerate(nets):
+            vcd.write(f"$var wire 1 {code(index)} {net} $end\n")
+        vcd.write("$upscope $end\n" * len(scope) + "$enddefinitions $end\n")
+
+    def reference(net):
+        match = re.match(r"^(.*?)(\[\d+\])?$", net)
+        name, bit = match.group(1), match.group(2) or ""
+        if not re.match(r"^[A-Za-z_][\w$]*$", name):
+            name = "\\" + name + " "
+        return f"{scope_path}.{name}{bit}"
+
+    with open(sv_path, "w") as sv:
+        sv.write("`timescale 1ps/1ps\nmodule activity_recorder;\n  integer fd = 0;\n  longint last = -1;\n\n")
+        sv.write("  function automatic void stamp();\n    if ($time != last) begin\n"
+                 "      $fwrite(fd, \"#%0d\\n\", $time);\n      last = $time;\n    end\n  endfunction\n\n")
+        sv.write(f"  initial begin\n    fd = $fopen(\"{vcd_path}\", \"a\");\n    stamp();\n")
+        for index, net in enumerate(nets):
+            sv.write(f"    $fwrite(fd, \"%b{code(index)}\\n\", {reference(net)});\n")
+        sv.write("  end\n\n")
+        for index, net in enumerate(nets):
+            sv.write(f"  always @({reference(net)}) if (fd != 0) begin stamp(); "
+                     f"$fwrite(fd, \"%b{code(index)}\\n\", {reference(net)}); end\n")
+        sv.write("\n  final $fclose(fd);\nendmodule\n")
+    return len(nets)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("vcd")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--scope", required=True, help="dot-separated, e.g. bench.dut")
-    parser.add_argument("--window", nargs=4, action="append", required=True,
-                        metavar=("NAME", "START_NS", "END_NS", "SAIF"))
+    parser.add_argument("--window", nargs=4, action="append", metavar=("NAME", "START_NS", "END_NS", "SAIF"))
+    parser.add_argument("--recorder", help="write this recorder module and the VCD's header instead")
     args = parser.parse_args()
-    convert(args.vcd, args.netlist, args.scope, args.window)
+    if args.recorder:
+        nets = write_recorder(args.netlist, args.scope, args.recorder, args.vcd)
+        print(f"{args.recorder}: {nets} nets of {args.scope} into {args.vcd}")
+    elif args.window:
+        convert(args.vcd, args.netlist, args.scope, args.window)
+    else:
+        parser.error("give --window or --recorder")
     return 0
 
 
