@@ -49,28 +49,49 @@ check-slvt:
 	@$(need_netlist)
 	python3 scripts/vt_share.py $(NETLIST)
 
-# Power: the bench's workload and a random-fill shift, each dumped at the netlist's top
+# Power: the workload's activity comes from poppy verilate, which runs two-state like the
+# sign-off's gate simulation. In poppy sim the routed netlist's unreset SRAM and datapath X
+# reaches the search control at the first flash request, and the bench then waits out its
+# watchdog. The random-fill shift loads every scan flop, so poppy sim and the bench's own
+# dump serve there. poppy verilate records that run far slower.
 POWER_DIR      := $(CHECKS)/power
-POWER_DEF      ?= $(NETLIST:.v=.def)
-BENCH_FILES    ?= tb/ann_data.sv tb/ann_model.sv tb/ann_engine_tb.sv
+POWER_SPEF     ?= $(NETLIST:.v=.spef)
+POWER_CELLS    := $(POWER_DIR)/cells.v
+POWER_FILES     = -v $(NETLIST) -v $(POWER_CELLS) $(addprefix -v ,$(MACRO_MODELS))
+BENCH_FILES    ?= tb/ann_model.sv tb/ann_data.sv tb/ann_engine_tb.sv
 WORKLOAD_ARGS  ?= +test=workload +period_ns=1
 TYPICAL_LIBS    = $(call lib_set,TT) $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
+POWER_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+                  --x-initial unique --x-assign unique --build-jobs 2
 
-$(POWER_DIR)/workload_dump.sv:
+# Clock gates carry no function in Liberty, so they get a latch and an AND
+$(POWER_CELLS): $(call lib_set,TT)
 	mkdir -p $(dir $@)
-	printf '%s\n' 'module workload_dump;' '  initial begin' \
-	  '    $$dumpfile("$(POWER_DIR)/workload.vcd");' '    $$dumpvars(1, ann_engine_tb.dut);' \
-	  '  end' 'endmodule' > $@
+	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
+	for cell in $$(zcat -f $^ | sed -n 's/^\s*cell\s*(\s*\(ICG\w*\)\s*).*/\1/p' | sort -u); do \
+	  printf '%s\n' "module $$cell (input CLK, input ENA, input SE, output GCLK);" '  reg enable;' \
+	    '  always_latch if (!CLK) enable = ENA | SE;' '  assign GCLK = CLK & enable;' 'endmodule'; \
+	done >> $@.tmp
+	sed -n '/^module TAPCELL/,/^endmodule/p' $(CELL_MODEL_DIR)/empty.v >> $@.tmp
+	mv $@.tmp $@
 
-check-power: $(CELL_MODELS) $(POWER_DIR)/workload_dump.sv $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
+check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
 	@$(need_netlist)
-	@test -z "$(POWER_DEF)" || test -f $(POWER_DEF) || { echo "$@: no layout $(POWER_DEF) (POWER_DEF= for none)"; exit 1; }
-	$(SIM) --top ann_engine_tb --top workload_dump $(BENCH_FILES) $(POWER_DIR)/workload_dump.sv \
-	  $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(WORKLOAD_ARGS) 2>&1 | tee $(POWER_DIR)/workload.log
+	@test -z "$(POWER_SPEF)" || test -f $(POWER_SPEF) || { echo "$@: no parasitics $(POWER_SPEF) (POWER_SPEF= for placement estimates)"; exit 1; }
+	rm -rf $(POWER_DIR)/workload
+	mkdir -p $(POWER_DIR)/workload
+	python3 scripts/vcd_to_saif.py $(POWER_DIR)/workload.vcd --netlist $(NETLIST) --scope ann_engine_tb.dut \
+	  --recorder $(POWER_DIR)/workload/recorder.sv
 	flops=$$(grep -cE '^\s*SDFH\w+\s' $(NETLIST) || true); \
-	$(SIM) --top scan_shift_tb tb/scan_shift_tb.sv $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
-	  +scan_flops=$$flops +vcd=$(POWER_DIR)/shift.vcd 2>&1 | tee $(POWER_DIR)/shift.log
-	python3 scripts/power_check.py --netlist $(NETLIST) --def "$(POWER_DEF)" \
+	( $(POWER_VERILATE) -Mdir $(POWER_DIR)/workload/obj -o workload $(BENCH_FILES) \
+	    $(POWER_DIR)/workload/recorder.sv $(POWER_FILES) > $(POWER_DIR)/workload/build.log 2>&1 \
+	  && $(POWER_DIR)/workload/obj/workload $(WORKLOAD_ARGS) > $(POWER_DIR)/workload.log 2>&1 ) & workload=$$!; \
+	( $(POPPY) sim -nospecify --threads 2 --top scan_shift_tb tb/scan_shift_tb.sv $(NETLIST) $(CELL_MODELS) \
+	    $(MACRO_MODELS) +scan_flops=$$flops +vcd=$(POWER_DIR)/shift.vcd > $(POWER_DIR)/shift.log 2>&1 ) & shift=$$!; \
+	wait $$workload || { echo "$@: workload run failed, see $(POWER_DIR)/workload"; exit 1; }; \
+	wait $$shift || { echo "$@: shift run failed, see $(POWER_DIR)/shift.log"; exit 1; }
+	grep -q '^BENCH PASS' $(POWER_DIR)/workload.log
+	python3 scripts/power_check.py --netlist $(NETLIST) --spef "$(POWER_SPEF)" --def $(NETLIST:.v=.def) \
 	  --workload-log $(POWER_DIR)/workload.log --workload-vcd $(POWER_DIR)/workload.vcd \
 	  --shift-log $(POWER_DIR)/shift.log --shift-vcd $(POWER_DIR)/shift.vcd \
 	  --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
