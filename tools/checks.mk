@@ -78,7 +78,7 @@ $(POWER_CELLS): $(call lib_set,TT)
 check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
 	@$(need_netlist)
 	@test -z "$(POWER_SPEF)" || test -f $(POWER_SPEF) || { echo "$@: no parasitics $(POWER_SPEF) (POWER_SPEF= for placement estimates)"; exit 1; }
-	rm -rf $(POWER_DIR)/workload
+	rm -rf $(POWER_DIR)/workload $(POWER_DIR)/workload.* $(POWER_DIR)/shift.*
 	mkdir -p $(POWER_DIR)/workload
 	python3 scripts/vcd_to_saif.py $(POWER_DIR)/workload.vcd --netlist $(NETLIST) --scope ann_engine_tb.dut \
 	  --recorder $(POWER_DIR)/workload/recorder.sv
