@@ -77,7 +77,7 @@ Build of the compiled model        n/a          about 1 min
 Shift simulation (side by side)    n/a          20 s
 VCD to SAIF, three windows         n/a          about 1.5 min
 Three power reports (side by side) n/a          about 4.5 min
-Whole ``make check-power``         no figure    RUN_TIME
+Whole ``make check-power``         no figure    12 min 9 s
 =================================  ===========  ==========
 
 Most of the report time goes to the state-dependent leakage of the ASAP7
