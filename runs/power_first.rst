@@ -69,16 +69,16 @@ busy and idle reports (18 unannotated) and all 291,069 in shift.
 Run time
 --------
 
-=================================  ===========  ==========
-Step                               Before       After
-=================================  ===========  ==========
-Workload simulation                over 31 min  about 5 min
-Build of the compiled model        n/a          about 1 min
-Shift simulation (side by side)    n/a          20 s
-VCD to SAIF, three windows         n/a          about 1.5 min
-Three power reports (side by side) n/a          about 4.5 min
-Whole ``make check-power``         no figure    12 min 9 s
-=================================  ===========  ==========
+==================================  ===========  =============
+Step                                Before       After
+==================================  ===========  =============
+Workload simulation                 over 31 min  about 5 min
+Build of the compiled model         n/a          about 1 min
+Shift simulation (side by side)     n/a          20 s
+VCD to SAIF, three windows          n/a          about 1.5 min
+Three power reports (side by side)  n/a          about 4.5 min
+Whole ``make check-power``          no figure    12 min 9 s
+==================================  ===========  =============
 
 Most of the report time goes to the state-dependent leakage of the ASAP7
 cells, which OpenSTA evaluates instance by instance. Leakage is 0.1% of the
