@@ -11,23 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 
-# The table row is the densest load, so one wide M8 pair sits over its middle.
-# The regular M8 pairs are laid on the same centres, one bump pitch apart.
-set table_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $table_master} {
-    lappend table_boxes [$inst getBBox]
-  }
-}
-set table_y0 [expr {[tcl::mathfunc::min {*}[lmap box $table_boxes {$box yMin}]] / double($dbu)}]
-set table_y1 [expr {[tcl::mathfunc::max {*}[lmap box $table_boxes {$box yMax}]] / double($dbu)}]
-set table_centre [expr {($table_y0 + $table_y1) / 2.0}]
-set rail_gap [expr {$bump_pitch / 2.0}]
-set vdd_centre [expr {$table_centre - $rail_gap / 2.0}]
-set m8_offset [expr {fmod($vdd_centre - $core_y0 - $m8_width / 2.0, $bump_pitch)}]
-set m8_table_offset [expr {$vdd_centre - $core_y0 - $m8_table_width / 2.0}]
-puts [format "grid: table row %.2f to %.2f um, wide M8 pair at %.2f and %.2f um" \
-  $table_y0 $table_y1 $vdd_centre [expr {$vdd_centre + $rail_gap}]]
+# Bump mesh. The first grid had one M8 and one M9 strap of each rail a bump
+# pitch apart, and a bump's current crossed up to 30 um of 1.6 um strap on its
+# way out: sign-off read 7.6% of drop on VDD and 9.3% on VSS against 2.4%.
+# The mesh now carries each rail every mesh_pitch on both layers, so current
+# spreads as in a sheet, over the table row as everywhere else.
+set mesh_gap [expr {$mesh_pitch / 2.0}]
+puts [format "grid: M8 and M9 straps of %.2f and %.2f um, each rail every %.2f um" $m8_width $m9_width $mesh_pitch]
 
 # Core grid
 set_voltage_domain -power VDD -ground VSS
@@ -37,12 +27,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
-  -spacing [expr {$rail_gap - $m8_width}] -offset $m8_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_table_width -pitch $bump_pitch \
-  -spacing [expr {$rail_gap - $m8_table_width}] -offset $m8_table_offset -number_of_straps 1
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-  -spacing [expr {$rail_gap - $m9_width}] -offset [expr {$rail_gap / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $mesh_pitch \
+  -spacing [expr {$mesh_gap - $m8_width}] -offset [expr {$mesh_gap / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $mesh_pitch \
+  -spacing [expr {$mesh_gap - $m9_width}] -offset [expr {$mesh_gap / 2.0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -30,8 +30,8 @@ set m6_pitch         10.8
 set m7_width         0.544
 set m7_pitch         21.6
 set bump_pitch       50.0
+set mesh_pitch       8.0
 set m8_width         1.6
-set m8_table_width   2.0
 set m9_width         1.6
 set cut_pitch_m6_m7  0.078
 set cut_pitch_m8_m9  0.114

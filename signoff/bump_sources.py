@@ -37,15 +37,15 @@ def centred(length, pitch):
     return [start + index * pitch for index in range(count)]
 
 
-def bump_centres(die, straps):
+def bump_centres(die):
     # VDD and VSS rows alternate 25 um apart, so each rail has bumps at a 50 um pitch both ways.
-    # Each rail's bumps sit over its own M9 straps, which the grid lays at that pitch.
+    # The M9 mesh is much finer than the bumps, so every footprint covers straps of its rail.
+    columns = centred(die[0], PITCH)
     rows = centred(die[1], PITCH / 2)
-    centres = {}
-    for rail, first in (("VDD", 0), ("VSS", 1)):
-        columns = sorted(x for x, width, start, end in straps[rail]) or centred(die[0], PITCH)
-        centres[rail] = [(x, y) for y in rows[first::2] for x in columns]
-    return centres
+    return {
+        "VDD": [(x, y) for y in rows[0::2] for x in columns],
+        "VSS": [(x, y) for y in rows[1::2] for x in columns],
+    }
 
 
 def footprint_points(centre, straps):
@@ -79,7 +79,7 @@ def main():
         "[power.sources]",
     ]
     counts = []
-    for rail, centres in bump_centres(die, straps).items():
+    for rail, centres in bump_centres(die).items():
         points = []
         for centre in centres:
             points.extend(footprint_points(centre, straps[rail]))
