@@ -38,8 +38,10 @@ bench() {
     verdict "$out/bench.log"
 }
 
+# The macros' timing views without power tables come from the flow
 early() {
-  signoff run "$config" --early build/pnr/place.def --out "$out/signoff_early" -j 8 &&
+  make --no-print-directory views &&
+    signoff run "$config" --early build/pnr/place.def --out "$out/signoff_early" -j 8 &&
     verdict "$out/early.log"
 }
 
