@@ -14,7 +14,8 @@ place_setup_repair     placement   +118.8     0.0        +20.6     130% peak, 1%
 route_scan_budgets     global      -4147.5    -66.3      -32.7     none                 n/a    n/a
 route_first            final       +48.9      0.0        +8.5      18, absorbed         0      15632 (56%)
 route_test_mode_hold   final       +23.3      0.0        +9.4      18, absorbed         164    n/a
-route_no_full_adder    final       +9.8       0.0        +9.7      166, absorbed        n/a    15696 (57%)
+route_no_full_adder    final       +9.8       0.0        +9.7      166, absorbed        0      15696 (57%)
+route_bump_mesh        final       +10.8      0.0        +8.8      166, absorbed        0      15696 (57%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
@@ -25,4 +26,5 @@ capacity, which detailed routing absorbed.
 
 Records: ``cand_depth.rst`` (list depth), ``place_first.rst``,
 ``route_first.rst`` (scan port budgets, first GDS), ``signoff_first.rst``
-(first whole sign-off, test-mode hold, port buffers, the full adder, mutants).
+(first whole sign-off, test-mode hold, port buffers, the full adder, mutants),
+``power_first.rst`` (idle and shift power), ``ir_mesh.rst`` (bump mesh).
