@@ -27,4 +27,6 @@ capacity, which detailed routing absorbed.
 Records: ``cand_depth.rst`` (list depth), ``place_first.rst``,
 ``route_first.rst`` (scan port budgets, first GDS), ``signoff_first.rst``
 (first whole sign-off, test-mode hold, port buffers, the full adder, mutants),
-``power_first.rst`` (idle and shift power), ``ir_mesh.rst`` (bump mesh).
+``power_first.rst`` (idle and shift power), ``ir_mesh.rst`` (bump mesh),
+``signoff_final.rst`` (whole sign-off of the frozen design, with
+``signoff.csv``, written by its ``--record``).

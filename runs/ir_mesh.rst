@@ -21,12 +21,12 @@ square for each rail, and lists two or three strap points under each 16 um
 bump footprint as sources. The bump grid itself is unchanged: 12 VDD and 8 VSS
 bumps at a 50 um pitch for each rail.
 
-=======  ==============  ==============
-Rail     Before          After
-=======  ==============  ==============
-VDD      7.56% (52.9 mV)  1.10% (7.7 mV)
-VSS      9.28% (64.9 mV)  1.41% (9.9 mV)
-=======  ==============  ==============
+=======  ================  ================
+Rail     Before            After
+=======  ================  ================
+VDD      7.56% (52.9 mV)   1.10% (7.7 mV)
+VSS      9.28% (64.9 mV)   1.41% (9.9 mV)
+=======  ================  ================
 
 Both are sign-off's static drop at the workload's power (typical corner, each
 macro at its stated figure), against the 2.4% that the 3% limit at 1.25 times
