@@ -531,8 +531,9 @@ Each macro is taken at one access a cycle, 2.5 mW for ``fakeram_256x64`` and 1.5
 macros draw 2 x 2.5 + 12 x 1.5 = 23 mW, an estimate. The platform Liberty of these fake macros gives about 2.8 mW
 for each clock pin at 1 GHz, so reading it as well would count every macro about three times. The flow therefore
 makes a run-time copy of each macro Liberty without power tables, and each macro counts exactly its stated
-figure. The row of table SRAMs (about 12 mW in 100 x 42 um) is the densest load, so the M8 and M9 straps are
-widest over it.
+figure. The row of table SRAMs (about 12 mW in 100 x 42 um) is the densest load. The M8 and M9 mesh carries
+1.6 um straps of each rail every 8 um over the whole die, so the table row is covered as densely as any other
+region, and each 16 um bump footprint lies on two or three straps of its rail.
 
 
 Test

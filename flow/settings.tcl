@@ -29,7 +29,6 @@ set m6_width         0.288
 set m6_pitch         10.8
 set m7_width         0.544
 set m7_pitch         21.6
-set bump_pitch       50.0
 set mesh_pitch       8.0
 set m8_width         1.6
 set m9_width         1.6
