@@ -103,3 +103,9 @@ max = 2.0
 [[goal]]
 figure = "bench_rerank_interval_cycles"
 max = 16.0
+
+# Outline fixed at RTL freeze: 1.5:1 at 54% utilization, die 208.170 x 140.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 29200
+max = 29250
