@@ -742,9 +742,12 @@ query packet takes 521 cycles.
 Integration
 ===========
 
-* ``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running, because the resets are
-  synchronous and the synchronized reset first has to open the clock gates. ``presetn`` must be held low for at
-  least 4 ``pclk`` cycles with ``pclk`` running.
+* ``rst_n`` must be held low for at least 8 ``clk`` cycles and at least 2 ``pclk`` cycles (20 ns at 100 MHz),
+  with both clocks running. The ``clk`` cycles are needed because the resets are synchronous and the
+  synchronized reset first has to open the clock gates. The ``pclk`` cycles are needed because ``RESULT_CUT``
+  samples ``rst_n`` in ``pclk`` through a two-flop synchronizer, and the ``pclk`` flops have no asynchronous set,
+  so a shorter pulse can fall between two ``pclk`` edges and a cut packet would go unflagged. ``presetn`` must be
+  held low for at least 4 ``pclk`` cycles with ``pclk`` running.
 * The flash back end, the DRAM port, the query source and the result sink should share ``rst_n``.
 * In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0. ``scan_in`` must be driven to a
   known level (the tester, or 0), and ``scan_out`` may be left open.
