@@ -34,7 +34,7 @@ verdict() {
 }
 
 bench() {
-  signoff run "$config" --only lock,design,bench,mutants --out "$out/signoff_bench" -j 8 &&
+  signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/signoff_bench" -j 8 &&
     verdict "$out/bench.log"
 }
 
