@@ -26,7 +26,9 @@
     "rtl/visited_filter.sv",
     "rtl/ann_engine.sv"
   ],
-  "inc": [],
+  "inc": [
+    "models"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -68,7 +70,9 @@
       "tb/ann_data.sv",
       "tb/ann_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "models"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

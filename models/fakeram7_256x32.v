@@ -18,12 +18,7 @@ module fakeram7_256x32 (
   reg    [31:0] rd_out;
   reg    [31:0] memory [0:255];
 
-  // Fault for the BIST tests: with +macro_fault_ns=T, bit 0 of word 0 is
-  // stuck at 0 from time T on.
-  real fault_ns;
-  reg  fault_armed;
-
-  initial fault_armed = $value$plusargs("macro_fault_ns=%f", fault_ns);
+  `include "macro_fault.vh"
 
   // The output holds its last read while the macro is idle or writing.
   always @(posedge clk) begin

@@ -24,13 +24,9 @@ module fakeregfile_128x64 (
   reg    [63:0] rdata_out;
   reg    [63:0] memory [0:127];
 
-  // Fault for the BIST tests: with +macro_fault_ns=T, bit 0 of word 0 is
-  // stuck at 0 from time T on.
-  real fault_ns;
-  reg  fault_armed;
-  wire [63:0] written = (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  `include "macro_fault.vh"
 
-  initial fault_armed = $value$plusargs("macro_fault_ns=%f", fault_ns);
+  wire [63:0] written = (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
 
   // A mask bit of 1 writes that bit.
   always @(posedge wclk) begin

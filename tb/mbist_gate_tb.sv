@@ -14,95 +14,29 @@ module mbist_gate_tb;
     "u_reorder_0", "u_reorder_1", "u_reorder_2", "u_reorder_3",
     "u_bloom_0", "u_bloom_1"};
 
-  // clocks: clk 1.0 GHz, pclk 100 MHz, tck 25 MHz
-  logic clk  = 1'b0;
-  logic pclk = 1'b0;
-  logic tck  = 1'b0;
-
-  always #0.5 clk = ~clk;
-
-  initial begin
-    #1.3;
-    forever #5 pclk = ~pclk;
-  end
-
-  initial begin
-    #2.7;
-    forever #20 tck = ~tck;
-  end
+  `include "engine_clocks.svh"
 
   int unsigned clk_cycles = 0;
 
   always @(posedge clk)
     clk_cycles <= clk_cycles + 1;
 
-  // ports
-  logic          rst_n   = 1'b0;
-  logic          presetn = 1'b0;
-  logic          trst_n  = 1'b0;
-  logic          tap_tms = 1'b1;
-  logic          tap_tdi = 1'b0;
-  logic          tap_tdo;
-  logic [15:0]   scan_out;
-  logic          flash_req_valid;
-  logic [63:0]   flash_req_data;
-  logic          flash_rsp_ready;
-  logic          code_req_valid;
-  logic [31:0]   code_req_id;
-  logic          code_rsp_ready;
-  logic          query_tready;
-  logic          result_tvalid;
-  logic [63:0]   result_tdata;
-  logic          result_tlast;
-  logic [31:0]   apb_prdata;
-  logic          apb_pready;
-  logic          apb_pslverr;
+  // resets and TAP pins
+  logic rst_n   = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n  = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
 
-  ann_engine dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .pclk            (pclk),
-    .presetn         (presetn),
-    .tck             (tck),
-    .trst_n          (trst_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         (16'd0),
-    .scan_out        (scan_out),
-    .flash_req_valid (flash_req_valid),
-    .flash_req_ready (1'b0),
-    .flash_req_data  (flash_req_data),
-    .flash_rsp_valid (1'b0),
-    .flash_rsp_ready (flash_rsp_ready),
-    .flash_rsp_data  (256'd0),
-    .flash_rsp_slot  (3'd0),
-    .flash_rsp_last  (1'b0),
-    .code_req_valid  (code_req_valid),
-    .code_req_ready  (1'b0),
-    .code_req_id     (code_req_id),
-    .code_rsp_valid  (1'b0),
-    .code_rsp_ready  (code_rsp_ready),
-    .code_rsp_data   (128'd0),
-    .query_tvalid    (1'b0),
-    .query_tready    (query_tready),
-    .query_tdata     (128'd0),
-    .query_tlast     (1'b0),
-    .result_tvalid   (result_tvalid),
-    .result_tready   (1'b0),
-    .result_tdata    (result_tdata),
-    .result_tlast    (result_tlast),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
-    .apb_pwrite      (1'b0),
-    .apb_paddr       (12'd0),
-    .apb_pwdata      (32'd0),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .tap_tms         (tap_tms),
-    .tap_tdi         (tap_tdi),
-    .tap_tdo         (tap_tdo)
-  );
+  // functional mode, outputs not ready
+  wire        test_mode       = 1'b0;
+  wire        scan_en         = 1'b0;
+  wire [15:0] scan_in         = 16'd0;
+  wire        flash_req_ready = 1'b0;
+  wire        code_req_ready  = 1'b0;
+  wire        result_tready   = 1'b0;
+
+  `include "engine_hookup.svh"
 
   // TAP access: TMS and TDI change on the falling edge, TDO is taken at the rising edge
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);

@@ -11,71 +11,25 @@ module scan_shift_tb;
   localparam real   SPREAD_LIMIT   = 2.0;
   localparam int    POWER_CYCLES   = 200;
 
-  // clk and pclk run from one tester clock in shift
-  logic tester_clock = 1'b0;
+  // clk and pclk are one tester clock in shift, driven in the same assignment
+  logic        clk     = 1'b0;
+  logic        pclk    = 1'b0;
+  logic [15:0] scan_in = '0;
 
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
-  logic         flash_req_valid;
-  logic [63:0]  flash_req_data;
-  logic         flash_rsp_ready;
-  logic         code_req_valid;
-  logic [31:0]  code_req_id;
-  logic         code_rsp_ready;
-  logic         query_tready;
-  logic         result_tvalid;
-  logic [63:0]  result_tdata;
-  logic         result_tlast;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-  logic         tap_tdo;
+  // test straps
+  wire tck             = 1'b0;
+  wire rst_n           = 1'b1;
+  wire presetn         = 1'b1;
+  wire trst_n          = 1'b0;
+  wire test_mode       = 1'b1;
+  wire scan_en         = 1'b1;
+  wire flash_req_ready = 1'b0;
+  wire code_req_ready  = 1'b0;
+  wire result_tready   = 1'b0;
+  wire tap_tms         = 1'b1;
+  wire tap_tdi         = 1'b0;
 
-  ann_engine dut (
-    .clk             (tester_clock),
-    .rst_n           (1'b1),
-    .pclk            (tester_clock),
-    .presetn         (1'b1),
-    .tck             (1'b0),
-    .trst_n          (1'b0),
-    .test_mode       (1'b1),
-    .scan_en         (1'b1),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .flash_req_valid (flash_req_valid),
-    .flash_req_ready (1'b0),
-    .flash_req_data  (flash_req_data),
-    .flash_rsp_valid (1'b0),
-    .flash_rsp_ready (flash_rsp_ready),
-    .flash_rsp_data  (256'd0),
-    .flash_rsp_slot  (3'd0),
-    .flash_rsp_last  (1'b0),
-    .code_req_valid  (code_req_valid),
-    .code_req_ready  (1'b0),
-    .code_req_id     (code_req_id),
-    .code_rsp_valid  (1'b0),
-    .code_rsp_ready  (code_rsp_ready),
-    .code_rsp_data   (128'd0),
-    .query_tvalid    (1'b0),
-    .query_tready    (query_tready),
-    .query_tdata     (128'd0),
-    .query_tlast     (1'b0),
-    .result_tvalid   (result_tvalid),
-    .result_tready   (1'b0),
-    .result_tdata    (result_tdata),
-    .result_tlast    (result_tlast),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
-    .apb_pwrite      (1'b0),
-    .apb_paddr       (12'd0),
-    .apb_pwdata      (32'd0),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .tap_tms         (1'b1),
-    .tap_tdi         (1'b0),
-    .tap_tdo         (tap_tdo)
-  );
+  `include "engine_hookup.svh"
 
   int errors = 0;
 
@@ -89,9 +43,9 @@ module scan_shift_tb;
     #(HALF_PERIOD - SAMPLE_AHEAD);
     observed = scan_out;
     #(SAMPLE_AHEAD);
-    tester_clock = 1'b1;
+    {clk, pclk} = 2'b11;
     #(HALF_PERIOD);
-    tester_clock = 1'b0;
+    {clk, pclk} = 2'b00;
   endtask
 
   // Power run: random fill through every chain, then a dumped window of random shift
