@@ -8,6 +8,8 @@ TB_DIR      := $(BUILD)/tb
 TB_TOP      := ann_engine_tb
 TB_FILES    := tb/ann_model.sv tb/ann_data.sv tb/ann_engine_tb.sv
 MODEL_FILES := $(sort $(wildcard models/*.v))
+MODEL_INCS  := $(sort $(wildcard models/*.vh))
+TB_INCS     := $(sort $(wildcard tb/*.svh))
 KIT_SEQ     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One name a run, commas between plusargs, as design.json lists them
@@ -16,13 +18,14 @@ TB_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=bloom test=s
 
 .PHONY: bench bench-verilator xcheck bench-signoff
 
-$(TB_DIR)/bench.f: $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)
+$(TB_DIR)/bench.f: $(RTL_FILES) $(MODEL_FILES) $(MODEL_INCS) $(TB_FILES)
 	mkdir -p $(TB_DIR)
-	printf '%s\n' $(abspath $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)) "-v $(KIT_SEQ)" > $@
+	printf '%s\n' +incdir+$(abspath models) $(abspath $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)) "-v $(KIT_SEQ)" > $@
 
-$(TB_DIR)/xcheck.f: $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv
+$(TB_DIR)/xcheck.f: $(RTL_FILES) $(MODEL_FILES) $(MODEL_INCS) tb/xcheck_tb.sv $(TB_INCS)
 	mkdir -p $(TB_DIR)
-	printf '%s\n' $(abspath $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv) "-v $(KIT_SEQ)" > $@
+	printf '%s\n' +incdir+$(abspath models) +incdir+$(abspath tb) $(abspath $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv) \
+	  "-v $(KIT_SEQ)" > $@
 
 # A run's log is kept whatever its verdict. The simulator's own warnings may follow the
 # bench's verdict, so the last BENCH line is taken.
@@ -50,7 +53,7 @@ $(TB_DIR)/icg_model.sv:
 
 bench-verilator: $(TB_DIR)/icg_model.sv
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
-	  -Mdir $(TB_DIR)/verilated --build-jobs 4 $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) $<
+	  -Mdir $(TB_DIR)/verilated --build-jobs 4 -Imodels $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) $<
 	for run in $(TB_RUNS); do \
 	  $(TB_DIR)/verilated/V$(TB_TOP) $$(echo +$$run | sed 's/,/ +/g') > $(TB_DIR)/verilated.$$run.log 2>&1; \
 	  echo "$$run: $$(tail -n 1 $(TB_DIR)/verilated.$$run.log)"; \

@@ -4,7 +4,7 @@ POPPY   ?= poppy
 NETLIST ?= $(PNR)/final.v
 CHECKS  := $(BUILD)/checks
 
-SIM := $(POPPY) sim -nospecify --threads 4
+SIM := $(POPPY) sim -nospecify --threads 4 +incdir+tb +incdir+models
 
 # Kit cell models. The kit ships RVT models only, so the LVT and SLVT names are
 # copies with the suffix changed and the shared primitives left out. Tap and
@@ -62,7 +62,7 @@ BENCH_FILES    ?= tb/ann_model.sv tb/ann_data.sv tb/ann_engine_tb.sv
 WORKLOAD_ARGS  ?= +test=workload +period_ns=1
 TYPICAL_LIBS    = $(call lib_set,TT) $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
 POWER_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-                  --x-initial unique --x-assign unique --build-jobs 2
+                  --x-initial unique --x-assign unique --build-jobs 2 -Imodels
 
 # Clock gates carry no function in Liberty, so they get a latch and an AND
 $(POWER_CELLS): $(call lib_set,TT)
@@ -86,8 +86,9 @@ check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).l
 	( $(POWER_VERILATE) -Mdir $(POWER_DIR)/workload/obj -o workload $(BENCH_FILES) \
 	    $(POWER_DIR)/workload/recorder.sv $(POWER_FILES) > $(POWER_DIR)/workload/build.log 2>&1 \
 	  && $(POWER_DIR)/workload/obj/workload $(WORKLOAD_ARGS) > $(POWER_DIR)/workload.log 2>&1 ) & workload=$$!; \
-	( $(POPPY) sim -nospecify --threads 2 --top scan_shift_tb tb/scan_shift_tb.sv $(NETLIST) $(CELL_MODELS) \
-	    $(MACRO_MODELS) +scan_flops=$$flops +vcd=$(POWER_DIR)/shift.vcd > $(POWER_DIR)/shift.log 2>&1 ) & shift=$$!; \
+	( $(POPPY) sim -nospecify --threads 2 +incdir+tb +incdir+models --top scan_shift_tb tb/scan_shift_tb.sv \
+	    $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) +scan_flops=$$flops +vcd=$(POWER_DIR)/shift.vcd \
+	    > $(POWER_DIR)/shift.log 2>&1 ) & shift=$$!; \
 	wait $$workload || { echo "$@: workload run failed, see $(POWER_DIR)/workload"; exit 1; }; \
 	wait $$shift || { echo "$@: shift run failed, see $(POWER_DIR)/shift.log"; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_DIR)/workload.log
