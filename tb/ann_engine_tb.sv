@@ -52,9 +52,11 @@ module ann_engine_tb;
     forever #(clk_half) clk = ~clk;
   end
 
+  realtime pclk_half = 5.0;
+
   initial begin
     #1.3;
-    forever #5 pclk = ~pclk;
+    forever #(pclk_half) pclk = ~pclk;
   end
 
   initial begin
@@ -732,18 +734,23 @@ module ann_engine_tb;
       miss($sformatf("%s: a result was sent", what));
   endtask
 
-  task automatic pulse_rst_n(int low_cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    clocks(low_cycles);
+  // What the bench expects after rst_n: no traffic, counters at 0
+  function automatic void forget_searches();
     flush_expected();
-    rst_n = 1'b1;
     busy_cycles = 0;
     total_queries = 0;
     total_rounds = 0;
     total_tested = 0;
     total_scored = 0;
     total_reranked = 0;
+  endfunction
+
+  task automatic pulse_rst_n(int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clocks(low_cycles);
+    forget_searches();
+    rst_n = 1'b1;
   endtask
 
   task automatic startup();
@@ -943,6 +950,9 @@ module ann_engine_tb;
       apb_read(REG_STATUS, data);
       if (data[STATUS_BUSY] !== 1'b0)
         miss("STATUS.BUSY set while idle");
+      if (query_tready !== 1'b0 || flash_rsp_ready !== 1'b0 || code_rsp_ready !== 1'b0)
+        miss($sformatf("readies while idle: query %b flash %b code %b", query_tready, flash_rsp_ready,
+                       code_rsp_ready));
     end
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
@@ -1187,6 +1197,63 @@ module ann_engine_tb;
     run_search(query, "after rst_n during the result");
   endtask
 
+  // The shortest rst_n allowed (8 clk cycles and 2 pclk cycles) must flag a cut
+  // result at any phase against pclk. RESULT_CUT samples the raw rst_n with pclk,
+  // so a pulse shorter than a pclk period can fall between two edges.
+  task automatic test_rst_min();
+    ann_query query;
+    realtime pulse_ns;
+    realtime offset_ns;
+    int waited;
+    enable_engine();
+    write_config(4'd2, 7'd16, 16'd2);
+    graph.base = 32'h0d00_0000;
+    graph.space = 300;
+    graph.neighbors_min = 4;
+    graph.neighbors_max = 8;
+    pulse_ns = 20.0;
+
+    // Eight offsets from a rising pclk edge, 1.2 ns apart
+    for (int phase = 0; phase < 8; phase++) begin
+      offset_ns = 0.3 + 1.2 * phase;
+      query = new(32'h0d00_0001 + 32'(phase), 32'hc001 + 32'(phase), 1'b0);
+      expect_search(query);
+      result_hold = 1'b1;
+      send_packet(query, 520, 521);
+      waited = 0;
+      while (!result_tvalid && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (result_tvalid !== 1'b1)
+        miss($sformatf("phase %0d: no result packet to cut", phase));
+
+      // Packet held at the port, none of its beats taken
+      clocks(10);
+      @(posedge pclk);
+      #(offset_ns);
+      if (result_tvalid !== 1'b1)
+        miss($sformatf("phase %0d: result_tvalid low before rst_n", phase));
+      rst_n = 1'b0;
+      #(pulse_ns);
+      rst_n = 1'b1;
+      forget_searches();
+      result_hold = 1'b0;
+
+      // The flag is set two pclk synchronizer stages after the reset is sampled
+      repeat (3) @(posedge pclk);
+      apb_expect(REG_ERROR, '1, 32'h1 << ERROR_RESULT_CUT,
+                 $sformatf("%0.1f ns rst_n at %0.1f ns after pclk", pulse_ns, offset_ns));
+      apb_write(REG_ERROR, 32'h1 << ERROR_RESULT_CUT);
+      apb_expect(REG_ERROR, '1, 32'd0, $sformatf("ERROR cleared at phase %0d", phase));
+    end
+
+    // A whole search afterwards
+    query = new(32'h0d00_0100, 32'hc100, 1'b0);
+    run_search(query, "after the short rst_n pulses");
+    counters_check("rst_min");
+  endtask
+
   task automatic test_presetn();
     ann_query query;
     logic [31:0] data;
@@ -1371,6 +1438,19 @@ module ann_engine_tb;
         bist_status(status);
       if (status[0] !== 1'b1 || status[15:2] !== 14'h3fff)
         miss($sformatf("BIST with a stuck bit in every macro gave status %h", status[15:0]));
+
+      // trst_n alone after the run has ended, while every unit clock is stopped
+      clocks(200);
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (3) @(negedge tck);
+      trst_n = 1'b1;
+      clocks(200);
+      tap_reset();
+      tap_instruction(IR_MBIST_STATUS);
+      bist_status(status);
+      if (status[15:0] !== '0)
+        miss($sformatf("MBIST_STATUS after trst_n following a finished run reads %h", status[15:0]));
     end else begin
       miss("the mbist run needs +macro_fault_ns");
     end
@@ -1502,6 +1582,20 @@ module ann_engine_tb;
       miss($sformatf("BUSY_CYCLES reads %0d", data));
     apb_expect(REG_STATUS, 32'h1 << STATUS_BUSY, 32'd0, "STATUS.BUSY after searches");
     apb_expect(REG_ERROR, '1, 32'd0, "ERROR after clearing FLASH_FORMAT");
+
+    // Counters read again and again with pclk at 10.3 ns. Off the 10:1 ratio each
+    // status round crosses at another phase of clk, which a fixed ratio never does.
+    pclk_half = 5.15;
+    repeat (16) begin
+      apb_expect(REG_QUERIES, '1, 32'(total_queries), "QUERIES at 10.3 ns pclk");
+      apb_expect(REG_ROUNDS, '1, 32'(total_rounds), "ROUNDS at 10.3 ns pclk");
+      apb_expect(REG_NEIGHBORS_TESTED, '1, 32'(total_tested), "NEIGHBORS_TESTED at 10.3 ns pclk");
+      apb_expect(REG_NEIGHBORS_SCORED, '1, 32'(total_scored), "NEIGHBORS_SCORED at 10.3 ns pclk");
+      apb_expect(REG_NODES_RERANKED, '1, 32'(total_reranked), "NODES_RERANKED at 10.3 ns pclk");
+      apb_expect(REG_STATUS, '1, (32'h1 << STATUS_ENABLED) | (32'h1 << STATUS_CONFIG_SYNCED),
+                 "STATUS at 10.3 ns pclk");
+    end
+    pclk_half = 5.0;
   endtask
 
   // Watchdog
@@ -1532,7 +1626,11 @@ module ann_engine_tb;
       "short": test_short();
       "dram": test_dram();
       "framing": test_framing();
-      "rst": test_rst_n();
+      "rst": begin
+        test_rst_n();
+        test_rst_min();
+      end
+      "rst_min": test_rst_min();
       "preset": test_presetn();
       "trst": test_trst_n();
       "mbist": test_mbist();
