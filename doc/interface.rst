@@ -7,7 +7,7 @@ code port, query stream and result stream), an APB bank on ``pclk`` and an IEEE 
 document gives every port, data format and register, and what is seen at the ports when requests meet or a
 domain is reset. The specification describes how the engine works.
 
-The top has one parameter, ``CAND_DEPTH`` (default 64, range 48 to 80), the length of the candidate list. It is
+The top has one parameter, ``CAND_DEPTH`` (default 48, range 48 to 80), the length of the candidate list. It is
 fixed at RTL freeze and can be read in ``PARAMS``.
 
 
@@ -554,7 +554,8 @@ by up to about 1 us. The counters are 32-bit, wrap around and are reset by ``rst
 
 An ``ERROR`` bit is set when its event is seen and cleared by writing 1 to it. If an event is seen in the same
 ``pclk`` cycle as a write of 1 to its bit, the bit stays set. ``RESULT_CUT`` is set when ``rst_n`` is asserted
-while a result packet is being sent.
+while a result packet is being sent. It is set within three ``pclk`` cycles of ``rst_n`` going low, because
+``rst_n`` reaches ``pclk`` through a two-flop synchronizer, so a read in an earlier cycle can still show it clear.
 
 
 TAP
@@ -627,7 +628,7 @@ The IDCODE value reads as ``0x10A4_E001`` until the manufacturer field is set.
 A BIST run goes as follows. Load MBIST_CTRL, shift in 1 and pass Update-DR. Load MBIST_STATUS and read it until
 done is 1. The macros passed if the fail bits are all 0. A start while an earlier start is still crossing into
 ``clk`` is dropped. A run takes about 2,600 ``clk`` cycles, and the whole sequence including the TAP start and
-readout about 4,300.
+readout took 3,760 in the gate-level run on the final netlist.
 
 
 Requests that meet
@@ -755,7 +756,8 @@ Integration
   routed layout of the frozen RTL), so the next device on the chain has about 19.6 ns of the half period for its
   setup at the rising edge. The chip's TDO pad
   takes its output enable from the chip's TAP, since ``tap_tdo`` is always driven.
-* The IDCODE manufacturer field is 0 and must be set at chip integration.
+* The IDCODE manufacturer field is 0. A chip that needs its own value sets the TAP controller's ``IDCODE_VALUE``
+  parameter and rebuilds the block.
 * For launch-off-capture test the chip delivers two ``clk`` pulses 1 ns apart after ``scan_en`` has settled low,
   with ``test_mode`` high and ``trst_n`` low throughout.
 * The ``clk`` insertion delay is at most 350 ps, for balancing with the controller fabric.

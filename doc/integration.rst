@@ -1,0 +1,239 @@
+=================
+Integration notes
+=================
+
+``ann_engine`` goes into the controller as a hard macro, placed and routed on its own with its power grid, clock
+tree and scan chains inside. The chip connects its signal pins on the four edges, feeds its two supplies from bumps
+above it and runs its three clocks. What is seen at each port and register is specified in Interface, sections
+Ports to Resets, and these notes give what the chip must provide around the block.
+
+Figures come from the routed layout of the frozen RTL (``CAND_DEPTH`` 48) that the run record "Whole sign-off of the
+frozen design" describes, unless another record is named. That record and "First power comparison on the routed
+netlist" hold the current figures, and the final sign-off run will update them. Every figure that rests on the
+SRAM macros is an estimate, because the platform gives their timing at the typical corner only and their power is
+a stated figure.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 208.170 x 140.400 um (29,227 um\ :sup:`2`) with its origin at the lower left corner.
+The core sits 2.16 um inside the outline on every side. The block uses M1 to M7 for its signals and M8 and M9 for a
+power mesh over its whole area, so chip signals are routed around it and not across.
+
+All 814 signal pins lie on the outline, at these positions in the routed layout:
+
+=====  =====  =======================================  ====  ==============================================
+Edge   Layer  Interfaces                               Pins  Span (um)
+=====  =====  =======================================  ====  ==============================================
+West   M4     Flash request and return                 328   y = 3.5 to 85.1
+North  M5     DRAM code port                           164   x = 84.3 to 146.8
+East   M4     Query and result streams                 198   y = 40.5 to 91.4
+South  M5     APB, TAP, scan, test, clocks and resets  124   x = 2.2 to 206.0 (``clk`` at 104.1, ``pclk`` at
+                                                             68.9, ``tck`` at 116.7)
+=====  =====  =======================================  ====  ==============================================
+
+Every port is registered close to its pin, and the chip's own port registers should sit close to the block edge as
+well.
+
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz and is the CK of the buffer DRAM's LPDDR5-8000 interface. ``pclk`` (100 MHz) and ``tck``
+(25 MHz) are asynchronous to it and to each other. Every crossing between them is synchronized inside the block, so
+the chip needs no phase relation between the three. In scan shift ``clk`` and ``pclk`` must come from one tester
+clock at 100 MHz, because the chains pass between the two domains.
+
+``clk`` has a tree of its own from the south-centre pin to a root near the middle of the block, so the chip sees the
+``clk`` pin as one sink with the insertion delay below. The controller fabric should clock its flops at the far end
+of each ``clk`` port at the block's mean register arrival. Port budgets are counted from that mean, so each side
+then gets exactly its budget.
+
+====================================================  ===============  =====================
+At SS (0.63 V, 100 C), func mode                      Value            Source
+====================================================  ===============  =====================
+``clk`` insertion delay, latest sink (limit 350 ps)   266.4 ps         clock report
+``clk`` earliest and mean sink arrival                220.9, 232.6 ps  clock report
+``clk`` skew (limit 80 ps)                            45.4 ps          clock report
+Mean register arrival of ``clk``, ``pclk``, ``tck``   215, 73, 106 ps  whole sign-off record
+====================================================  ===============  =====================
+
+The clock report (``make clock_report``) takes the late arrival with extracted parasitics over 13,950 flops and the
+18 macro clock pins of ``clk``. Its latest sink is a macro clock pin, whose load comes from the typical-only macro
+view, so that figure is an estimate. Sign-off takes the arrival midway between early and late, over the registers
+only.
+
+
+Port budgets
+============
+
+Budgets are the input and output delays left outside the block, counted from the mean register arrival of the port's
+clock, with a minimum delay of 0. Every input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+by 4 fF, which stands for the receiving register's pin and about 20 um of wire. A longer wire or a weaker driver
+comes out of the chip's side of the budget. Interface, section Ports, gives the budget of each port.
+
+========================================  ======  ========================================================
+Ports                                     Budget  Modes
+========================================  ======  ========================================================
+``flash_*``                               550 ps  func, capture and mbist, and shift at its 10 ns clock
+``code_*``                                400 ps  as above
+``query_*``, ``result_*``                 500 ps  as above
+``apb_*``                                 5 ns    every mode, on ``pclk``
+``tap_tms``, ``tap_tdi``, ``tap_tdo``     20 ns   every mode, on ``tck``, ``tap_tdo`` from the falling edge
+``scan_in``, ``scan_en``, ``scan_out``    5 ns    shift, against the 10 ns tester clock
+``scan_out``                              500 ps  func, capture and mbist, where it carries a chain's last flop
+``rst_n``, ``presetn``                    5 ns    shift, where the tester drives them (asynchronous otherwise)
+========================================  ======  ========================================================
+
+The valid time of ``tap_tdo`` after the falling edge of ``tck`` is given in Interface, section Integration.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, and a reset of one domain alone leaves the other two running.
+Interface, section Resets, gives what each one does at the ports. The flash back end, the DRAM port, the query
+source and the result sink should be reset with ``rst_n``. If one of them is not, its stale returns are dropped
+and flagged.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 2 ``pclk`` cycles (20 ns at 100 MHz), with both
+clocks running. The ``clk`` domain resets synchronously, and the synchronized reset first has to open the root clock
+gates. ``RESULT_CUT`` is detected in ``pclk`` from ``rst_n`` through a two-flop synchronizer, and the ``pclk`` flops
+have only a synchronous reset, so a shorter pulse can be missed there. ``presetn`` must stay low for at least 4
+``pclk`` cycles with ``pclk`` running, because the APB bank also resets synchronously behind a two-flop
+synchronizer. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 gives, and ``tap_tms`` must be held high
+while it is released so that the TAP stays in Test-Logic-Reset.
+
+At power-up the three resets can be asserted together once the supplies and clocks are stable, held for the longest
+of these times and released in any order.
+
+
+Power
+=====
+
+The supplies are ``VDD`` and ``VSS`` at 0.7 V typical. The abstract has their pins on M8 and M9, where the mesh
+carries 1.6 um straps of each rail every 8 um, upright on M9 and across on M8. Below the mesh the grid goes down
+through straps on M7, M6 and M5 to the followpins on M1 and M2. The grid is made for bumps of each rail at a 50 um
+pitch both ways, with a 16 um footprint on M9 and rows of ``VDD`` and ``VSS`` bumps alternating 25 um apart, as the
+run record "Bump mesh and static IR drop" describes. The IR analysis feeds each rail at the straps under these
+footprints.
+
+====  =====  =====================  ===================
+Rail  Bumps  x (um)                 y (um)
+====  =====  =====================  ===================
+VDD   12     29.1, 79.1, 129.1,     20.2, 70.2, 120.2
+             179.1
+VSS   8      29.1, 79.1, 129.1,     45.2, 95.2
+             179.1
+====  =====  =====================  ===================
+
+Power is taken at TT with extracted parasitics and each macro at its stated figure for one access a cycle. The 14
+macros make 23.0 mW of it, an estimate. Idle takes them at zero, because their clocks are gated.
+
+==================================  ==============================================  ======================
+Figure                              Value                                           Source
+==================================  ==============================================  ======================
+Sustained search                    51.7 mW (28.7 mW of cells)                      first power comparison
+Idle (no query, APB alive)          1.05 mW, 3.7% of the cells at full load         first power comparison
+Scan shift at 100 MHz, random fill  8.3 mW                                          first power comparison
+Sign-off's workload run             35.4 mW                                         whole sign-off record
+Static drop at that power           ``VDD`` 1.10% (7.7 mV), ``VSS`` 1.41% (9.9 mV)  whole sign-off record
+==================================  ==============================================  ======================
+
+The first power comparison ran on the layout before the bump mesh, which added only M8 and M9 straps.
+
+The block's drop budget is 3% on each rail at 1.25 times its workload power, counted from the bump footprints down
+to the cells. Taken at 1.25 times sign-off's power, the drop is 1.4% on ``VDD`` and 1.8% on ``VSS``, which is 46%
+and 59% of the budget. Sign-off's power is below the sustained 51.7 mW, and scaled linearly to that the ``VSS`` drop
+would be about 2.1%, or 86% of the budget at 1.25 times (an estimate). The drop of the chip grid and package up to
+the bumps adds to the block's and has to be budgeted at chip level.
+
+
+Test
+====
+
+In functional use ``test_mode`` and ``scan_en`` are tied to 0, ``scan_in`` is driven to a known level (the tester,
+or 0) and ``scan_out`` may be left open.
+
+=======  =============  ===========  ==========  =============================================================
+Mode     ``test_mode``  ``scan_en``  ``trst_n``  Clocks and resets
+=======  =============  ===========  ==========  =============================================================
+func     0              0            1           ``clk`` 1.0 GHz, ``pclk`` 100 MHz, ``tck`` 25 MHz
+shift    1              1            0           ``clk`` and ``pclk`` from one 100 MHz tester clock. The tester
+                                                 drives ``rst_n`` and ``presetn`` straight to the registers.
+capture  1              0            0           two ``clk`` pulses 1 ns apart, ``rst_n`` and ``presetn`` high
+mbist    0              0            1           as func, with the BIST started through the TAP
+=======  =============  ===========  ==========  =============================================================
+
+All 14,244 ``clk`` and ``pclk`` flops are in 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. The 52 TAP
+flops are left out, and ``trst_n`` holds the TAP in reset through scan test. The project's scan shift simulation
+(``make check-scan``) flushes every chain on the routed netlist.
+
+==========================  =====  ==============================================================================
+Chains                      Flops  Notes
+==========================  =====  ==============================================================================
+0, 3, 9, 13                 891    The chain inverts the shifted data.
+12, 15                      890    A lockup latch (``DLLx1``, clocked by ``clk``) where the chain passes from
+                                   ``clk`` to ``pclk``
+1, 2, 4 to 8, 10, 11, 14    890
+==========================  =====  ==============================================================================
+
+Production test is launch-off-capture transition test, as Specification, section Test, describes. A pattern goes as
+follows, with ``test_mode`` high and ``trst_n`` low throughout.
+
+#. Load the chains with ``scan_en`` high, 891 shift cycles at 100 MHz.
+#. Lower ``scan_en`` within 5 ns after the last shift edge, and give the launch pulse no earlier than 10 ns after
+   that edge. ``scan_en`` is timed only against the shift clock, never at speed.
+#. Give two ``clk`` pulses 1 ns apart. The first launches the transition from the loaded state and the second
+   captures it.
+#. Raise ``scan_en`` and unload the chains while the next pattern is loaded.
+
+Paths between ``clk`` and ``pclk`` are crossings and are not tested at speed.
+
+
+TAP and memory BIST
+===================
+
+The TAP has a 4-bit instruction register, and Capture-IR loads ``0001``. The instructions are IDCODE (``0001``,
+also selected in Test-Logic-Reset), MBIST_CTRL (``1000``), MBIST_STATUS (``1001``) and BYPASS (``1111`` and every
+other code). IDCODE reads ``0x10A4_E001``. Its manufacturer field is 0 and is set by the ``IDCODE_VALUE`` parameter
+of ``tap_ctrl``, so another value means a rebuild of the block. MBIST_STATUS is 16 bits, ``{fail[13:0], running,
+done}``, with the fail bits in the macro order of Interface, section TAP.
+
+March C- runs on all 14 macros in parallel at 1.0 GHz in the mbist mode.
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, release all resets and run ``clk`` at 1.0 GHz. A start waits until the
+   engine is idle, and no query is taken while the BIST runs.
+#. Load MBIST_CTRL, shift in 1 and pass Update-DR. This starts the run.
+#. Load MBIST_STATUS and shift out its 16 bits until ``done`` reads 1.
+#. The macros passed if all 14 fail bits are 0.
+
+On the routed netlist the gate-level BIST simulation (``make check-mbist``) takes 3,760 ``clk`` cycles from the
+start's Update-DR to the readout that shows ``done``, with ``tck`` at 25 MHz, against a limit of 6,000. All 14
+macros pass. The simulation uses the project's behavioural macro models without delays, and the cycle count does not
+depend on the macro timing.
+
+
+Views
+=====
+
+``make handoff`` builds the views under ``build/handoff/`` from the routed database. Their read-back is recorded in
+the run record of the hand-off views.
+
+=====================  ==========================================================================================
+View                   Built from, and use
+=====================  ==========================================================================================
+GDS                    the routed layout merged with the platform's cell and macro layouts, for chip assembly,
+                       DRC and LVS
+LEF abstract           outline, signal pins, obstructions and the ``VDD`` and ``VSS`` pins on M8 and M9, for the
+                       chip floorplan and routing
+Liberty, SS, TT, FF    the func mode, from the routed netlist and its parasitics, for chip timing
+Netlist                the routed netlist, with supplies for LVS and without them for simulation and timing
+SPEF                   parasitics of the routed layout, for flat timing with the netlist
+SDC                    one file for each mode (func, shift, capture, mbist)
+=====================  ==========================================================================================
+
+The Liberty covers the func mode only, so the test modes are timed at chip level flat, with the netlist, the SPEF and
+the mode's SDC. Every port meets a register, so no arc of the Liberty passes an SRAM. The timing inside the block
+through the SRAMs rests on their typical view with a 10% derate and is an estimate.
