@@ -757,6 +757,11 @@ module ann_engine_tb;
     logic [31:0] data;
     rst_n = 1'b0;
     presetn = 1'b0;
+
+    // The TAP resets on a falling edge of trst_n, and a level held low from time 0
+    // gives none. trst_n therefore falls at 0.2 ns, clear of every clock edge.
+    trst_n = 1'b1;
+    #0.2;
     trst_n = 1'b0;
     clocks(20);
     trst_n = 1'b1;
