@@ -26,9 +26,9 @@ set m5_width         0.12
 set m5_pitch         5.4
 set macro_m5_pitch   2.16
 set m6_width         0.288
-set m6_pitch         10.8
+set m6_pitch         5.4
 set m7_width         0.544
-set m7_pitch         21.6
+set m7_pitch         10.8
 set mesh_pitch       8.0
 set m8_width         1.6
 set m9_width         1.6
