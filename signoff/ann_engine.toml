@@ -220,3 +220,6 @@ reason = "registers are whole 32-bit words with at most 16 defined bits, so the 
 [power]
 mode = "func"
 workload = "test=workload"
+# Sustained search, the window that sets the drop budget
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
