@@ -115,11 +115,12 @@ check-floorplan: $(PNR)/place.odb.sum
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, then the project's own checks on the final netlist. Every own check
 # runs even when one before it fails, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-scan check-mbist check-slvt check-power xcheck clock_report
+OWN_CHECKS := check-floorplan check-scan check-mbist check-slvt check-power xcheck clock_report handoff-check
 
+# The run rewrites runs/signoff.csv with its figures (--record), to be committed with the layout it judged.
 .PHONY: signoff own-checks
 signoff: final views picture clock_report
-	signoff run signoff/$(TOP).toml -j 6 --out $(BUILD)/signoff/$(TOP); \
+	signoff run signoff/$(TOP).toml -j 8 --record --out $(BUILD)/signoff/$(TOP); \
 	  status=$$?; make --no-print-directory -k own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
