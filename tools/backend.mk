@@ -66,3 +66,58 @@ $(PNR)/clock_report.log: $(PNR)/final.odb.sum scripts/clock_report.tcl
 	LAYOUT_DEF=$(PNR)/final.def SPEF=$(PNR)/final.spef \
 	  $(OPENROAD) -exit -no_splash scripts/clock_report.tcl 2>&1 | tee $@.new
 	mv $@.new $@
+
+# Hand-off views for chip integration, from the final database
+STA ?= sta
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES   := func shift capture mbist
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _pg.v .spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+export TT_LIBS := $(call lib_set,TT)
+
+# The models time the block as sign-off does. By default laypnr times the
+# inputs of a gate that carry one signal as switching together, which made the
+# models up to 15 ps more pessimistic than sign-off's timer at SS.
+export MODEL_TOOL_SETUP := set_joint_inputs 0
+
+# $(1) step and its settings, $(2) log name
+RUN_HANDOFF = mkdir -p $(HANDOFF)/work && HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) \
+  STAGE_IN=$(PNR)/final.odb SPEF=$(PNR)/final.spef HANDOFF_STEP=$(1) \
+  $(LAYPNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/work/$(2).log
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP).gds: $(PNR)/final.gds
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/$(TOP).spef: $(PNR)/final.odb.sum
+	mkdir -p $(HANDOFF) && cp $(PNR)/final.spef $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v &: $(PNR)/final.odb.sum flow/handoff.tcl
+	$(call RUN_HANDOFF,views,views)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(PNR)/final.odb.sum flow/handoff.tcl $(wildcard constraints/*.sdc)
+	$(call RUN_HANDOFF,sdc HANDOFF_MODE=$*,sdc_$*)
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc flow/handoff.tcl tools/backend.mk
+	$(call RUN_HANDOFF,model HANDOFF_CORNER=$*,model_$*)
+
+# Read-back: the GDS as sign-off judged it, the abstract against the layout in
+# openroad, and at each corner the netlist with its SPEF and the Liberty in a
+# wrapper, timed against each other in OpenSTA
+handoff-check: $(HANDOFF_VIEWS)
+	cmp $(PNR)/final.gds $(HANDOFF)/$(TOP).gds
+	mkdir -p $(HANDOFF)/check
+	HANDOFF_DIR=$(HANDOFF) READBACK_STEP=lef LAYOUT_DEF=$(PNR)/final.def \
+	  $(OPENROAD) -exit -no_splash flow/handoff_readback.tcl 2>&1 | tee $(HANDOFF)/check/lef.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  for step in block model; do \
+	    HANDOFF_DIR=$(HANDOFF) READBACK_STEP=$$step CORNER=$$corner \
+	      $(STA) -no_splash -exit flow/handoff_readback.tcl 2>&1 | tee $(HANDOFF)/check/$${step}_$$corner.log; \
+	  done; \
+	done
