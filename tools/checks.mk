@@ -50,9 +50,9 @@ check-slvt:
 	python3 scripts/vt_share.py $(NETLIST)
 
 # Power: the workload's activity comes from poppy verilate, which runs two-state like the
-# sign-off's gate simulation. In poppy sim the routed netlist's unreset SRAM and datapath X
-# reaches the search control at the first flash request, and the bench then waits out its
-# watchdog. The random-fill shift loads every scan flop, so poppy sim and the bench's own
+# sign-off's gate simulation. In poppy sim the unknown start of the mirrors' handshake flops
+# reaches the search control at the first flash request through the gate models' pessimism,
+# and the bench then waits out its watchdog. The random-fill shift loads every scan flop, so poppy sim and the bench's own
 # dump serve there. poppy verilate records that run far slower.
 POWER_DIR      := $(CHECKS)/power
 POWER_SPEF     ?= $(NETLIST:.v=.spef)
@@ -99,3 +99,31 @@ check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).l
 	  --limits signoff/ann_engine.limits.toml --libs $(TYPICAL_LIBS) \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --rc $(PLATFORM_DIR)/setRC.tcl \
 	  --work $(POWER_DIR) 2>&1 | tee $(POWER_DIR)/power.log
+
+# Four-state workload on the netlist with the mirrors' handshake flops started at 0 and at 1.
+# Every control output must stay known. From an all-unknown start the gate models lose the
+# mirrors' value, which xprop-unknown traces back.
+XPROP_DIR := $(CHECKS)/xprop
+XPROP_SIM  = $(SIM) --top xprop_gate_tb $(BENCH_FILES) tb/xprop_gate_tb.sv $(NETLIST) $(CELL_MODELS) \
+             $(MACRO_MODELS) +test=workload
+
+.PHONY: check-xprop xprop-unknown
+
+check-xprop: $(CELL_MODELS)
+	@$(need_netlist)
+	mkdir -p $(XPROP_DIR)
+	for start in 0 1; do \
+	  $(XPROP_SIM) +mirror_start=$$start > $(XPROP_DIR)/mirror$$start.log 2>&1; \
+	  grep -q '^XPROP PASS' $(XPROP_DIR)/mirror$$start.log \
+	    || { echo "$@: unknown control output, see $(XPROP_DIR)/mirror$$start.log"; exit 1; }; \
+	done
+
+xprop-unknown: $(CELL_MODELS)
+	@$(need_netlist)
+	mkdir -p $(XPROP_DIR)
+	-$(XPROP_SIM) +stop_on_x +vcd=$(XPROP_DIR)/unknown.vcd > $(XPROP_DIR)/unknown.log 2>&1
+	at=$$(sed -n 's/^XPROP \w* unknown at \([0-9.]*\) ns/\1/p' $(XPROP_DIR)/unknown.log | head -n 1); \
+	net=$$(sed -n 's/^XPROP \(\w*\) unknown at.*/\1/p' $(XPROP_DIR)/unknown.log | head -n 1); \
+	test -n "$$at" || { echo "$@: no unknown control output"; exit 1; }; \
+	python3 scripts/xprop_trace.py --netlist $(NETLIST) --cells $(CELL_MODELS) $(MACRO_MODELS) \
+	  --vcd $(XPROP_DIR)/unknown.vcd --net $$net --at-ns $$at | tee $(XPROP_DIR)/trace.txt
