@@ -115,7 +115,7 @@ check-floorplan: $(PNR)/place.odb.sum
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, then the project's own checks on the final netlist. Every own check
 # runs even when one before it fails, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-scan check-mbist check-slvt check-power xcheck clock_report handoff-check
+OWN_CHECKS := check-floorplan check-scan check-mbist check-slvt check-power xcheck check-xprop clock_report handoff-check
 
 # The run rewrites runs/signoff.csv with its figures (--record), to be committed with the layout it judged.
 .PHONY: signoff own-checks

@@ -18,9 +18,11 @@ cycles a second, but the netlist stopped working at the first flash request::
 
 At 3.7 us, 44,947 of the 68,781 nets at the top were X. The synthesized
 netlist goes X at exactly the same time, so the clock tree and the lockup
-latches are not the cause. The SRAM words and the unreset datapath flops start
-at X, and the four-state event-driven run carries that X through the gates
-into the search control, where the RTL's ``if`` would have picked a branch.
+latches are not the cause. We took the SRAM words and the unreset datapath
+flops for the source at the time. The record of the four-state netlist run
+(``xprop_netlist.rst``) later traced it to the configuration mirror's unreset
+handshake flops, whose unknown start the gate models cannot merge, where the
+RTL's ``if`` would have picked a branch.
 The bench then waits out its 100,000-cycle result timeout and the 1 ms
 watchdog, which at that pace takes more than an hour. We also tried a 10 ps
 clock-to-Q in the cell models against races through the tree, which changed
