@@ -16,6 +16,7 @@ route_first            final       +48.9      0.0        +8.5      18, absorbed 
 route_test_mode_hold   final       +23.3      0.0        +9.4      18, absorbed         164    n/a
 route_no_full_adder    final       +9.8       0.0        +9.7      166, absorbed        0      15696 (57%)
 route_bump_mesh        final       +10.8      0.0        +8.8      166, absorbed        0      15696 (57%)
+route_search_grid      final       +2.2       0.0        +9.8      228, absorbed        0      15715 (57%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
@@ -29,4 +30,7 @@ Records: ``cand_depth.rst`` (list depth), ``place_first.rst``,
 (first whole sign-off, test-mode hold, port buffers, the full adder, mutants),
 ``power_first.rst`` (idle and shift power), ``ir_mesh.rst`` (bump mesh),
 ``signoff_final.rst`` (whole sign-off of the frozen design, with
-``signoff.csv``, written by its ``--record``).
+``signoff.csv``, written by its ``--record``), ``ir_search_window.rst``
+(drop at the sustained search power, M6 and M7 at half pitch),
+``xprop_netlist.rst`` (the four-state netlist unknown), ``handoff.rst``
+(hand-off views and their read-back).

@@ -88,9 +88,17 @@ Own comparison on the final layout
   shift     2000.0     99.8    3.170    2.073     0.766     6.008      2.294     8.302
 
 Sign-off reads 50.6 mW over its window of this layout, 0.6 mW less. Both
-count from ``busy_start_ns`` at 3,788 ns, but the search in our two-state
-netlist run ends at 9,376 ns against 9,160 ns in sign-off's. The two runs
-start their unreset flops and SRAM words from different random values, and
-the search's length moves with them (the RTL run ends at 9,190 ns). The
+count from ``busy_start_ns`` at 3,788 ns, but the search in our compiled
+two-state run ends at 9,376 ns against 9,160 ns in sign-off's (and 9,190 ns
+in the event-driven RTL run). The start values of the design do not move it:
+within one simulator the end is the same from zeros, ones and random starts.
+The testbench does. Its flash, code and result processes draw from one shared
+random stream at the same clock edge, in an order that the language leaves
+open, and Verilator also evaluates the untaken arm of two ``?:`` that draw
+from it. Each simulator therefore gives the flash records other latencies.
+The results cannot change, because records, codes and the expected order come
+from the graph and the reference model, but the power window does. The
 sequential power is 3% higher over our longer window, and the rest agrees
-within 1%.
+within 1%. A bench with one stream for each process and the draws moved out
+of ``?:`` gave 9,311 ns in all three simulators on the RTL, but it changes
+the traffic of every run and was not taken into this sign-off.

@@ -160,4 +160,6 @@ bench's were not examined, in particular whether a receiver already out of
 reset can capture a request that the sender has not yet cleared. The three
 misses at 3.5 ns were not reproduced in two states. The two-state runs end the
 first search at 9376 ns against 9190 ns in the four-state runs, on the RTL as
-well, and we did not look for the cause.
+well. That comes from the testbench's shared random stream, whose draws each
+simulator orders differently, as the record of the search-power IR drop
+explains.
