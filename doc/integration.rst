@@ -7,9 +7,8 @@ tree and scan chains inside. The chip connects its signal pins on the four edges
 above it and runs its three clocks. What is seen at each port and register is specified in Interface, sections
 Ports to Resets, and these notes give what the chip must provide around the block.
 
-Figures come from the routed layout of the frozen RTL (``CAND_DEPTH`` 48) that the run record "Whole sign-off of the
-frozen design" describes, unless another record is named. That record and "First power comparison on the routed
-netlist" hold the current figures, and the final sign-off run will update them. Every figure that rests on the
+Figures come from the routed layout of the frozen RTL (``CAND_DEPTH`` 48) with the final power grid, as the run
+record of the release sign-off describes, unless another record is named. Every figure that rests on the
 SRAM macros is an estimate, because the platform gives their timing at the typical corner only and their power is
 a stated figure.
 
@@ -134,20 +133,20 @@ macros make 23.0 mW of it, an estimate. Idle takes them at zero, because their c
 ==================================  ==============================================  ======================
 Figure                              Value                                           Source
 ==================================  ==============================================  ======================
-Sustained search                    51.7 mW (28.7 mW of cells)                      first power comparison
-Idle (no query, APB alive)          1.05 mW, 3.7% of the cells at full load         first power comparison
-Scan shift at 100 MHz, random fill  8.3 mW                                          first power comparison
-Sign-off's workload run             35.4 mW                                         whole sign-off record
-Static drop at that power           ``VDD`` 1.10% (7.7 mV), ``VSS`` 1.41% (9.9 mV)  whole sign-off record
+Sustained search                    50.6 mW (27.6 mW of cells)                      sign-off ``power``
+Sustained search, own comparison    51.2 mW (28.2 mW of cells)                      ``make check-power``
+Idle (no query, APB alive)          1.12 mW, 3.95% of the cells at full load        ``make check-power``
+Scan shift at 100 MHz, random fill  8.3 mW                                          ``make check-power``
+Static drop at search power         ``VDD`` 1.32% (9.3 mV), ``VSS`` 1.32% (9.2 mV)  sign-off ``ir``
 ==================================  ==============================================  ======================
 
-The first power comparison ran on the layout before the bump mesh, which added only M8 and M9 straps.
+Sign-off takes the power and the drop over the sustained search window of the workload, as the run record "Static
+IR drop at the sustained search power" describes, together with the difference between the two search figures.
 
 The block's drop budget is 3% on each rail at 1.25 times its workload power, counted from the bump footprints down
-to the cells. Taken at 1.25 times sign-off's power, the drop is 1.4% on ``VDD`` and 1.8% on ``VSS``, which is 46%
-and 59% of the budget. Sign-off's power is below the sustained 51.7 mW, and scaled linearly to that the ``VSS`` drop
-would be about 2.1%, or 86% of the budget at 1.25 times (an estimate). The drop of the chip grid and package up to
-the bumps adds to the block's and has to be budgeted at chip level.
+to the cells, which is 2.4% at the workload's own power. The block takes 1.32% on each rail, 55% of that budget,
+so 1.35% of the supply at 1.25 times the workload power is left for the chip grid and package up to the bumps.
+That share has to be budgeted at chip level, since the two drops add.
 
 
 Test
@@ -224,8 +223,8 @@ the run record of the hand-off views.
 =====================  ==========================================================================================
 View                   Built from, and use
 =====================  ==========================================================================================
-GDS                    the routed layout merged with the platform's cell and macro layouts, for chip assembly,
-                       DRC and LVS
+GDS                    the routed layout merged with the platform's cell layouts, for chip assembly, DRC and LVS.
+                       The SRAM macros have no layout in the platform and stay empty cells
 LEF abstract           outline, signal pins, obstructions and the ``VDD`` and ``VSS`` pins on M8 and M9, for the
                        chip floorplan and routing
 Liberty, SS, TT, FF    the func mode, from the routed netlist and its parasitics, for chip timing
