@@ -6,16 +6,16 @@ ann_engine,bench_idle_start_ns,14091.3
 ann_engine,bench_neighbor_interval_cycles,1.997
 ann_engine,bench_rerank_interval_cycles,16
 ann_engine,bench_visited_fraction,0.19
-ann_engine,cell_area_um2,10380.6
+ann_engine,cell_area_um2,10362.6
 ann_engine,core_area_um2,27739.9
 ann_engine,die_area_um2,29227.1
 ann_engine,excepted_endpoints,1830
 ann_engine,exceptions,23
-ann_engine,hold_slack_ns,0.008834
+ann_engine,hold_slack_ns,0.00952
 ann_engine,max_delays_ns,1
 ann_engine,period_ns,1
-ann_engine,power_mw,35.4347
-ann_engine,setup_slack_ns,0.024664
+ann_engine,power_mw,50.6001
+ann_engine,setup_slack_ns,0.011522
 ann_engine,synth_cells,58462
 ann_engine,timed_endpoints,132428
-ann_engine,wire_length_um,452682
+ann_engine,wire_length_um,453252
