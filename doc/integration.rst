@@ -52,10 +52,10 @@ then gets exactly its budget.
 ====================================================  ===============  =====================
 At SS (0.63 V, 100 C), func mode                      Value            Source
 ====================================================  ===============  =====================
-``clk`` insertion delay, latest sink (limit 350 ps)   266.4 ps         clock report
-``clk`` earliest and mean sink arrival                220.9, 232.6 ps  clock report
-``clk`` skew (limit 80 ps)                            45.4 ps          clock report
-Mean register arrival of ``clk``, ``pclk``, ``tck``   215, 73, 106 ps  whole sign-off record
+``clk`` insertion delay, latest sink (limit 350 ps)   260.7 ps         clock report
+``clk`` earliest and mean sink arrival                216.0, 228.4 ps  clock report
+``clk`` skew (limit 80 ps)                            44.6 ps          clock report
+Mean register arrival of ``clk``, ``pclk``, ``tck``   211, 75, 87 ps   release sign-off
 ====================================================  ===============  =====================
 
 The clock report (``make clock_report``) takes the late arrival with extracted parasitics over 13,950 flops and the

@@ -761,5 +761,5 @@ Integration
 * For launch-off-capture test the chip delivers two ``clk`` pulses 1 ns apart after ``scan_en`` has settled low,
   with ``test_mode`` high and ``trst_n`` low throughout.
 * The ``clk`` insertion delay is at most 350 ps, for balancing with the controller fabric.
-* The block uses the whole of its static IR budget (3% at 1.25 times the workload power). The drop of the chip
-  grid and package adds to it and must be budgeted at chip level.
+* The block's static drop is 1.32% on each rail at its sustained search power, 55% of its 2.4% budget (3% at
+  1.25 times that power). The drop of the chip grid and package adds to it and must be budgeted at chip level.
