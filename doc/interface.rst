@@ -752,9 +752,9 @@ Integration
 * The flash back end, the DRAM port, the query source and the result sink should share ``rst_n``.
 * In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0. ``scan_in`` must be driven to a
   known level (the tester, or 0), and ``scan_out`` may be left open.
-* ``tap_tdo`` is valid 0.35 ns after the falling edge of ``tck`` at the ``tck`` pin (slow corner, extracted
-  routed layout of the frozen RTL), so the next device on the chain has about 19.6 ns of the half period for its
-  setup at the rising edge. The chip's TDO pad
+* ``tap_tdo`` is valid 0.31 ns after the falling edge of ``tck`` at the ``tck`` pin (slow corner, extracted
+  routed layout of the release, 4 fF load), so the next device on the chain has about 19.6 ns of the half period
+  for its setup at the rising edge. The chip's TDO pad
   takes its output enable from the chip's TAP, since ``tap_tdo`` is always driven.
 * The IDCODE manufacturer field is 0. A chip that needs its own value sets the TAP controller's ``IDCODE_VALUE``
   parameter and rebuilds the block.

@@ -56,14 +56,14 @@ M6 strap of its rail, and the M6 straps up to 21.6 um to the next M7 strap.
 Two fixes were tried, each through the whole flow and the sign-off's ``power``,
 ``ir``, ``slack`` and ``electrical`` checks:
 
-======================  ===========  ===========  ==============  ============  =====================
+======================  ===========  ===========  ==============  =============  =====================
 Grid                    ``VDD``      ``VSS``      Setup (ps, SS)  Hold (ps, FF)  Electrical
-======================  ===========  ===========  ==============  ============  =====================
-M5 5.4, M6 10.8,        1.48%        **2.61%**    +24.7           +8.8          pass
+======================  ===========  ===========  ==============  =============  =====================
+M5 5.4, M6 10.8,        1.48%        **2.61%**    +24.7           +8.8           pass
 M7 21.6 um (before)
-M5 at 2.7 um            1.21%        1.49%        +10.7           +7.7          **11 pins over slew**
-M6 5.4, M7 10.8 um      1.32%        1.32%        +11.5           +9.5          pass
-======================  ===========  ===========  ==============  ============  =====================
+M5 at 2.7 um            1.21%        1.49%        +10.7           +7.7           **11 pins over slew**
+M6 5.4, M7 10.8 um      1.32%        1.32%        +11.5           +9.5           pass
+======================  ===========  ===========  ==============  =============  =====================
 
 Halving the M5 pitch added via stacks through M3 and M4 on every row, and the
 detours left 11 repair buffers 16 ps over the 320 ps slew limit at SS. Halving

@@ -1,0 +1,97 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff`` in a fresh clone of commit ``7a13a84``, with ``build/``
+empty: synthesis, the layout to GDS, the whole sign-off with ``--record``, then
+the project's own checks. The layout is bit-identical to the one the grid
+trials judged (``final.odb.sum`` 9c39c042, the M6 and M7 straps at half pitch
+of ``ir_search_window.rst``). The sign-off took 63 minutes at ``-j 8``::
+
+  PASS  lock, placement, size, structure, design, coverage, grid, lvs, bench,
+        equiv, crossings, macros, parasitics, electrical, slack, corners,
+        gatesim, power, ir, routing, rtl, drc, mutants, exceptions, clocks,
+        constrained, sdc, goals
+  N/A   rebuilt, frozen, antenna, levels, faults, record
+  SIGNOFF PASS ann_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote the run's 20 main figures to ``runs/signoff.csv`` (generated
+by the sign-off command, not edited), which is committed with this record.
+
+=========================  ==================================================
+Figure                     Value
+=========================  ==================================================
+Setup slack, worst         +11.5 ps (func, capture and mbist, SS)
+Hold slack, worst          +9.5 ps (every mode, FF)
+Port register skew, clk    10.6 ps at SS (limit 50)
+Power, sustained search    50.6 mW at TT over 3,788 to 9,160 ns, 23.1 macros
+Static drop                ``VDD`` 1.32%, ``VSS`` 1.32% (limit 2.4%)
+Kit deck markers judged    0 (52,286 in 15 rules that stock blocks break too)
+Lines / branches covered   99.4% / 95.6%
+Mutants caught             93.3% of all (28 of 30), 85% of control (17 of 20)
+Cells synthesized          58,462 (14,296 registers)
+Utilization                55.6% of the core after the tree and repair
+Wire length                453,252 um
+=========================  ==================================================
+
+Mean clock arrival at the registers, func at SS: ``clk`` 211 ps, ``pclk``
+75 ps, ``tck`` 87 ps.
+
+Worst paths
+-----------
+
+From the run's timing reports by ``scripts/worst_paths.py``. The same paths
+lead in every mode where they are timed, so each is listed once.
+
+======  ==============  ======  =====  ====================================  ======================================
+Check   Corner          Slack   Depth  Start                                 End
+======  ==============  ======  =====  ====================================  ======================================
+setup   SS              +11.5   24     ``u_scorer.high_entry[96]``           ``u_scorer.insert_dist[17]``
+setup   SS              +26.1   17     ``u_rerank.difference[33]``           ``u_rerank.square[79]``
+setup   SS              +27.6   25     ``u_scorer.high_entry[96]``           ``u_scorer.insert_dist[18]``
+hold    FF              +9.5    0      ``u_filter.pending_data[0][33]``      ``u_filter.written_data[1][20]`` (SI)
+hold    FF              +10.1   0      ``u_perf_counters.count[103]``        ``u_status_tx.held_data[115]`` (SI)
+hold    FF              +10.1   0      ``u_reorder_2.u_test.observe[13]``    ``u_fetch.reorder_wdata[202]`` (SI)
+======  ==============  ======  =====  ====================================  ======================================
+
+Slack is in ps and depth counts the cells between the two registers. The two
+scorer paths are the last add of the lookup sum into the insert distance, a
+ripple of carry cells (``MAJx2``) from the upper partial sum through 24 levels
+in one cycle. That is the budget from code arrival to insert that the
+requirements name as a known risk, and it is what the grid change cost: the
+denser M6 and M7 straps took tracks from these long nets, and the slack fell
+from +24.7 ps. The re-rank path is the squaring of a difference, 17 levels.
+All three hold paths are scan hops, a flop's ``QN`` straight into the next
+flop's ``SI`` with no cell between. Their margin is the skew between two leaf
+buffers at FF after hold repair, and the scan data pin is timed in every mode,
+although only shift uses it.
+
+Own checks
+----------
+
+All ran on the final netlist and layout of the same build. ``check-xprop``
+joined the own checks after the run had started, and was run by hand in the
+same build once the rest had finished.
+
+======================  ====================================================  ======
+Check                   Result                                                Verdict
+======================  ====================================================  ======
+``check-floorplan``     floorplan, layer and chain targets, 0 failed          pass
+``check-scan``          16 chains of 890 to 891 flops (0.11%) flushed         pass
+``check-mbist``         3,760 cycles, all 14 macros pass                      pass
+``check-slvt``          1,790 SLVT cells, 2.61% (limit 35%)                   pass
+``check-power``         idle 3.95% of full load, search 51.2, shift 8.3 mW    pass
+``xcheck``              no control output unknown after reset                 pass
+``check-xprop``         control outputs known with both mirror starts         pass
+``clock_report``        insertion 260.7 ps, skew 44.6 ps                      pass
+``handoff-check``       abstract, netlists, SDC, models at 104 figures each   pass
+======================  ====================================================  ======
+
+Notes and what was not checked
+------------------------------
+
+* The deck ran on 63 of the die's 315 windows, as sign-off draws them.
+* In the ``rtl`` check, 17 of 44,171 compare points (bits of the scorer's
+  ``low_sum``) rest on 20,000 random cycles rather than a proof.
+* Every figure that touches the SRAMs is an estimate, since their timing views
+  are typical only and their power is the stated figure.
+* Power comes from a run without cell delays, so glitch power is left out.
