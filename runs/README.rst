@@ -33,4 +33,5 @@ Records: ``cand_depth.rst`` (list depth), ``place_first.rst``,
 ``signoff.csv``, written by its ``--record``), ``ir_search_window.rst``
 (drop at the sustained search power, M6 and M7 at half pitch),
 ``xprop_netlist.rst`` (the four-state netlist unknown), ``handoff.rst``
-(hand-off views and their read-back).
+(hand-off views and their read-back), ``signoff_release.rst`` (whole
+sign-off from a clean checkout, the figures of ``signoff.csv`` from then on).
