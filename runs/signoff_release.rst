@@ -17,6 +17,16 @@ of ``ir_search_window.rst``). The sign-off took 63 minutes at ``-j 8``::
 ``record`` wrote the run's 20 main figures to ``runs/signoff.csv`` (generated
 by the sign-off command, not edited), which is committed with this record.
 
+With that file committed (commit ``003758a``), the same build was judged again
+with ``signoff run signoff/ann_engine.toml --release``, which allows nothing
+open. It took 52 minutes::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS ann_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the first run, and ``record`` found the main
+figures within 2% of ``runs/signoff.csv``.
+
 =========================  ==================================================
 Figure                     Value
 =========================  ==================================================
