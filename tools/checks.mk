@@ -4,7 +4,8 @@ POPPY   ?= poppy
 NETLIST ?= $(PNR)/final.v
 CHECKS  := $(BUILD)/checks
 
-SIM := $(POPPY) sim -nospecify --threads 4 +incdir+tb +incdir+models
+SIM_INCS := +incdir+tb +incdir+models
+SIM      := $(POPPY) sim -nospecify --threads 4 $(SIM_INCS)
 
 # Kit cell models. The kit ships RVT models only, so the LVT and SLVT names are
 # copies with the suffix changed and the shared primitives left out. Tap and
@@ -52,8 +53,8 @@ check-slvt:
 # Power: the workload's activity comes from poppy verilate, which runs two-state like the
 # sign-off's gate simulation. In poppy sim the unknown start of the mirrors' handshake flops
 # reaches the search control at the first flash request through the gate models' pessimism,
-# and the bench then waits out its watchdog. The random-fill shift loads every scan flop, so poppy sim and the bench's own
-# dump serve there. poppy verilate records that run far slower.
+# and the bench then waits out its watchdog. The random-fill shift loads every scan flop, so
+# poppy sim and the bench's own dump serve there. poppy verilate records that run far slower.
 POWER_DIR      := $(CHECKS)/power
 POWER_SPEF     ?= $(NETLIST:.v=.spef)
 POWER_CELLS    := $(POWER_DIR)/cells.v
@@ -86,7 +87,7 @@ check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).l
 	( $(POWER_VERILATE) -Mdir $(POWER_DIR)/workload/obj -o workload $(BENCH_FILES) \
 	    $(POWER_DIR)/workload/recorder.sv $(POWER_FILES) > $(POWER_DIR)/workload/build.log 2>&1 \
 	  && $(POWER_DIR)/workload/obj/workload $(WORKLOAD_ARGS) > $(POWER_DIR)/workload.log 2>&1 ) & workload=$$!; \
-	( $(POPPY) sim -nospecify --threads 2 +incdir+tb +incdir+models --top scan_shift_tb tb/scan_shift_tb.sv \
+	( $(POPPY) sim -nospecify --threads 2 $(SIM_INCS) --top scan_shift_tb tb/scan_shift_tb.sv \
 	    $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) +scan_flops=$$flops +vcd=$(POWER_DIR)/shift.vcd \
 	    > $(POWER_DIR)/shift.log 2>&1 ) & shift=$$!; \
 	wait $$workload || { echo "$@: workload run failed, see $(POWER_DIR)/workload"; exit 1; }; \
