@@ -20,15 +20,12 @@ $(call stamp,$(ECO)/src.stamp,$(sort $(ECO_FILES)),$(ECO_PATCHES))
 eco-src: $(ECO_SRC)/patched
 
 $(ECO_SRC)/patched: $(ECO)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	tar -cf - $(sort $(ECO_FILES)) | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
-	  d["files"] = [p(f) for f in d["files"]]; d["inc"] = [p(f) for f in d["inc"]]; \
-	  d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; d["bench"]["inc"] = [p(f) for f in d["bench"]["inc"]]; \
-	  d["spec"] = p(d["spec"]); d["model"] = p(d["model"]); \
-	  [m.update(model=p(m["model"])) for m in d["macros"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_SRC)/design.signoff.json
+	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new
+	tar -cf - $(sort $(ECO_FILES)) | tar -xf - -C $(ECO)/src.new
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO)/src.new < $$patch; done
+	python3 scripts/signoff_design.py $(ECO)/src.new --as $(ECO_SRC)
+	# Only files whose content changed are written, so a run that reads the copy goes on
+	rsync -a --delete --checksum --exclude build $(ECO)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO)/src.new
 	touch $@
 
 eco-synth: $(ECO_SRC)/patched
