@@ -72,6 +72,8 @@ $(call stamp,$(PNR)/place.stamp,flow/place.tcl flow/common.tcl $(SETTINGS) $(SDC
 include eco/eco.mk
 include tools/eco.mk
 include tools/eco_unit.mk
+# The speed grade; the patched copies that it builds in leave it out
+-include grade/grade.mk
 
 .PHONY: all synth floorplan pdn scan place views place-picture clean check-floorplan ci
 all: place views
@@ -118,28 +120,50 @@ $(PNR)/place.png: $(PNR)/place.odb.sum flow/picture.tcl
 check-floorplan: $(PNR)/place.odb.sum
 	python3 scripts/check_floorplan.py --def $(PNR)/place.def
 
-# Whole sign-off from a clean checkout: the release 1.1 layout to GDS, the
-# release 1.2 ECO on it, the sign-off of each and the project's own checks on
-# the ECO's final netlist. The own checks run beside the first sign-off, three at
-# a time, and every one runs even when another fails. Only SIGNOFF PASS of both
-# runs and a pass of every own check pass the target.
+# Whole sign-off from a clean checkout. The release 1.1 layout and the release
+# 1.2 ECO on it are rebuilt and must match their recorded sums. The 1066 MHz
+# grade is laid out, signed off with the release bars, and its own checks run
+# beside that sign-off, three at a time, every one even when another fails. The
+# sign-offs of release 1.1 and of the ECO run again only if a file they judge
+# changed since their recorded pass (runs/signoff_inputs.txt). Only SIGNOFF PASS
+# of every run made and a pass of every own check pass the target.
 OWN_CHECKS := check-atpg check-power check-floorplan check-scan check-mbist check-slvt xcheck check-xprop clock_report \
               atpg-selftest atpg-sim check-capture capture-margin handoff-check
 
-# The release 1.1 run rewrites its rows of runs/signoff.csv (--record). The ECO's
-# run applies the release bars, so its figures must match the committed rows.
-SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_LOGS   := $(BUILD)/signoff_logs
+RELEASE_SUMS   := runs/release_sums.txt
+SIGNOFF_INPUTS := runs/signoff_inputs.txt
 
-.PHONY: signoff own-checks
-signoff: final views picture clock_report $(ECO_PNR)/final.gds eco-src
+# $(1) configuration name, $(2) options: runs it unless its inputs match the record
+signoff_if_changed = \
+  recorded=$$(awk '$$2 == "signoff/$(1).toml" { print $$1 }' $(SIGNOFF_INPUTS)); \
+  current=$$(python3 scripts/signoff_inputs.py signoff/$(1).toml | cut -d' ' -f1); \
+  if [ -n "$$recorded" ] && [ "$$recorded" = "$$current" ]; then \
+    echo "$(1): every input as at its recorded pass ($$current), sign-off not run again" | tee $(SIGNOFF_LOGS)/$(1).log; \
+  else \
+    echo "$(1): inputs $$current, recorded $${recorded:-none}: sign-off runs again"; \
+    signoff run signoff/$(1).toml -j 8 $(2) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+    tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS' || status=1; \
+  fi
+
+.PHONY: signoff own-checks release-sums
+release-sums: final $(ECO_PNR)/final.gds
+	@for sum in $(PNR)/final.odb.sum $(ECO_PNR)/final.odb.sum; do \
+	  recorded=$$(awk -v file=$$sum '$$2 == file { print $$1 }' $(RELEASE_SUMS)); \
+	  current=$$(cut -d' ' -f1 $$sum); \
+	  test "$$recorded" = "$$current" || { echo "$$sum: $$current, recorded $${recorded:-none}"; exit 1; }; \
+	  echo "$$sum: $$current as recorded"; \
+	done
+
+signoff: release-sums views grade-layout eco-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  { make --no-print-directory eco-own-checks eco-picture > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  { make --no-print-directory grade-own-checks grade-picture > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
-	  signoff run signoff/$(TOP).toml -j 8 --record --out $(BUILD)/signoff/$(TOP) 2>&1 | tee $(SIGNOFF_LOGS)/release_1_1.log; \
-	  tail -n 1 $(SIGNOFF_LOGS)/release_1_1.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  signoff run signoff/$(TOP)_eco.toml -j 8 --release --out $(BUILD)/signoff/$(TOP)_eco 2>&1 | tee $(SIGNOFF_LOGS)/release_1_2.log; \
-	  tail -n 1 $(SIGNOFF_LOGS)/release_1_2.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  signoff run $(GRADE_CONFIG) -j 8 --release --out $(BUILD)/signoff/$(TOP)_1066 2>&1 | tee $(SIGNOFF_LOGS)/release_1_3.log; \
+	  tail -n 1 $(SIGNOFF_LOGS)/release_1_3.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  $(call signoff_if_changed,$(TOP),--record); \
+	  $(call signoff_if_changed,$(TOP)_eco,--release); \
 	  wait; grep -E '^(make|FAIL|pass|fail|[a-z-]+:)' $(SIGNOFF_LOGS)/own_checks.log | tail -n 40; \
 	  test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || { echo "own checks failed, see $(SIGNOFF_LOGS)/own_checks.log"; status=1; }; \
 	  exit $$status
