@@ -41,7 +41,7 @@ bench: $(TB_LOGS)
 	done; exit $$failed
 
 xcheck: $(TB_DIR)/xcheck.f
-	$(POPPY) sim -f $< --top xcheck_tb > $(TB_DIR)/xcheck.log 2>&1
+	$(POPPY) sim -f $< --top xcheck_tb $(GATE_PLUSARGS) > $(TB_DIR)/xcheck.log 2>&1
 	tail -n 1 $(TB_DIR)/xcheck.log
 
 # The kit's clock gate model is a UDP with timing checks, so Verilator gets a plain latch instead

@@ -7,6 +7,11 @@ CHECKS  := $(BUILD)/checks
 SIM_INCS := +incdir+tb +incdir+models
 SIM      := $(POPPY) sim -nospecify --threads 4 $(SIM_INCS)
 
+# Plusargs of the runs on clk (MBIST, four-state workload, RTL xcheck). A speed
+# grade passes its clk period here (+period_ns). The scan flush keeps its own
+# 100 MHz tester clock, the shift clock of every grade.
+GATE_PLUSARGS ?=
+
 # Kit cell models. The kit ships RVT models only, so the LVT and SLVT names are
 # copies with the suffix changed and the shared primitives left out. Tap and
 # fill cells come from the kit's empty models.
@@ -43,7 +48,7 @@ check-mbist: $(CELL_MODELS)
 	@$(need_netlist)
 	mkdir -p $(CHECKS)/mbist
 	$(SIM) --top mbist_gate_tb tb/mbist_gate_tb.sv $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
-	  2>&1 | tee $(CHECKS)/mbist/mbist.log
+	  $(GATE_PLUSARGS) 2>&1 | tee $(CHECKS)/mbist/mbist.log
 	grep -q '^MBIST PASS' $(CHECKS)/mbist/mbist.log
 
 check-slvt:
@@ -61,6 +66,7 @@ POWER_CELLS    := $(POWER_DIR)/cells.v
 POWER_FILES     = -v $(NETLIST) -v $(POWER_CELLS) $(addprefix -v ,$(MACRO_MODELS))
 BENCH_FILES    ?= tb/ann_model.sv tb/ann_data.sv tb/ann_engine_tb.sv
 WORKLOAD_ARGS  ?= +test=workload +period_ns=1
+POWER_LIMITS   ?= signoff/ann_engine.limits.toml
 TYPICAL_LIBS    = $(call lib_set,TT) $(foreach m,$(MACROS),$(VIEWS)/$(m).lib)
 POWER_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
                   --x-initial unique --x-assign unique --build-jobs 2 -Imodels
@@ -97,7 +103,7 @@ check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).l
 	  --workload-log $(POWER_DIR)/workload.log --workload-vcd $(POWER_DIR)/workload.vcd \
 	  --shift-log $(POWER_DIR)/shift.log --shift-vcd $(POWER_DIR)/shift.vcd \
 	  --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
-	  --limits signoff/ann_engine.limits.toml --libs $(TYPICAL_LIBS) \
+	  --limits $(POWER_LIMITS) --libs $(TYPICAL_LIBS) \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --rc $(PLATFORM_DIR)/setRC.tcl \
 	  --work $(POWER_DIR) 2>&1 | tee $(POWER_DIR)/power.log
 
@@ -106,7 +112,7 @@ check-power: $(POWER_CELLS) $(CELL_MODELS) $(foreach m,$(MACROS),$(VIEWS)/$(m).l
 # mirrors' value, which xprop-unknown traces back.
 XPROP_DIR := $(CHECKS)/xprop
 XPROP_SIM  = $(SIM) --top xprop_gate_tb $(BENCH_FILES) tb/xprop_gate_tb.sv $(NETLIST) $(CELL_MODELS) \
-             $(MACRO_MODELS) +test=workload
+             $(MACRO_MODELS) +test=workload $(GATE_PLUSARGS)
 
 .PHONY: check-xprop xprop-unknown
 
