@@ -10,6 +10,7 @@ import tomllib
 import vcd_to_saif
 
 IDLE_LIMIT_PCT = 12.0
+PERIOD_MATCH_PCT = 1.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro")
 
 
@@ -28,11 +29,13 @@ def figures(log_path, wanted):
 
 def report_power(log_path):
     groups = {}
-    annotated = unannotated = None
+    annotated = unannotated = period_ps = None
     with open(log_path) as log:
         for line in log:
             words = line.split()
-            if len(words) >= 5 and words[0] in GROUPS + ("Total",):
+            if len(words) == 4 and words[:2] == ["clk", "period"] and words[3] == "ps":
+                period_ps = float(words[2])
+            elif len(words) >= 5 and words[0] in GROUPS + ("Total",):
                 groups[words[0]] = float(words[4]) * 1e3
             elif len(words) == 2 and words[0] == "saif":
                 annotated = int(words[1])
@@ -40,7 +43,9 @@ def report_power(log_path):
                 unannotated = int(words[1])
     if "Total" not in groups or annotated is None:
         raise SystemExit(f"power: no power report in {log_path}")
-    return groups, annotated, unannotated
+    if period_ps is None:
+        raise SystemExit(f"power: no clk period in {log_path}")
+    return groups, annotated, unannotated, period_ps
 
 
 def main():
@@ -80,6 +85,7 @@ def main():
     toggles.update(vcd_to_saif.convert(args.shift_vcd, args.netlist, args.shift_scope, [
         ("shift", shift["shift_start_ns"], shift["shift_end_ns"], saif["shift"])]))
     clock_mhz = {name: 1e6 * nets["clk"] / 2.0 / duration_ps for name, (duration_ps, nets) in toggles.items()}
+    run_period_ps = {name: 1e6 / mhz for name, mhz in clock_mhz.items()}
 
     # One report a window, side by side on one thread each
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_report.tcl")
@@ -95,10 +101,11 @@ def main():
                                        env=env, stdout=log, stderr=subprocess.STDOUT)
         runs[name] = (process, log_path)
     reports = {}
+    sdc_period_ps = {}
     for name, (process, log_path) in runs.items():
         if process.wait() != 0:
             raise SystemExit(f"power: the {name} report failed, see {log_path}")
-        groups, annotated, unannotated = report_power(log_path)
+        groups, annotated, unannotated, sdc_period_ps[name] = report_power(log_path)
         if unannotated is None or unannotated > 0.01 * (annotated + unannotated):
             raise SystemExit(f"power: {name} activity reaches {annotated} pins and misses {unannotated}")
         reports[name] = groups
@@ -115,8 +122,8 @@ def main():
     print(f"netlist {args.netlist}, wires {wires}")
     print("corner TT (typical Liberty), the corner of the power and IR checks")
     print()
-    print(f"{'window':<7}{'span ns':>9}{'clk MHz':>9}{'seq mW':>9}{'comb mW':>9}{'clock mW':>10}"
-          f"{'cells mW':>10}{'macros mW':>11}{'total mW':>10}")
+    print(f"{'window':<7}{'span ns':>9}{'clk MHz':>9}{'clk ps':>8}{'sdc ps':>8}{'seq mW':>9}{'comb mW':>9}"
+          f"{'clock mW':>10}{'cells mW':>10}{'macros mW':>11}{'total mW':>10}")
     cells = {}
     totals = {}
     for name in ("busy", "idle", "shift"):
@@ -125,10 +132,14 @@ def main():
         macros = macro_full * macro_share[name]
         totals[name] = cells[name] + macros
         span = toggles[name][0] / 1000.0
-        print(f"{name:<7}{span:>9.1f}{clock_mhz[name]:>9.1f}{groups['Sequential']:>9.3f}{groups['Combinational']:>9.3f}"
+        print(f"{name:<7}{span:>9.1f}{clock_mhz[name]:>9.1f}{run_period_ps[name]:>8.1f}{sdc_period_ps[name]:>8.1f}"
+              f"{groups['Sequential']:>9.3f}{groups['Combinational']:>9.3f}"
               f"{groups['Clock']:>10.3f}{cells[name]:>10.3f}{macros:>11.3f}{totals[name]:>10.3f}")
     print()
 
+    func_period_ps = sdc_period_ps["busy"]
+    print(f"clk period {func_period_ps:.1f} ps in {args.func_sdc}, {run_period_ps['busy']:.1f} ps in the workload run")
+    print(f"FIGURE clk_period_ps {func_period_ps:.1f}")
     idle_pct = 100.0 * cells["idle"] / cells["busy"]
     print(f"FIGURE idle_power_pct {idle_pct:.2f}")
     print(f"FIGURE search_power_mw {totals['busy']:.3f}")
@@ -136,7 +147,14 @@ def main():
     greater = "search" if totals["busy"] >= totals["shift"] else "scan shift"
     print(f"power and IR workload: {greater} ({totals['busy']:.2f} mW search, {totals['shift']:.2f} mW shift)")
 
+    # Activity from one clk period timed against another belongs to neither grade
     failed = False
+    for name in ("busy", "idle", "shift"):
+        offset_pct = 100.0 * abs(run_period_ps[name] / sdc_period_ps[name] - 1.0)
+        if offset_pct > PERIOD_MATCH_PCT:
+            print(f"POWER FAIL: the {name} run clocks clk at {run_period_ps[name]:.1f} ps and its constraints at "
+                  f"{sdc_period_ps[name]:.1f} ps ({offset_pct:.1f}% apart, limit {PERIOD_MATCH_PCT:.0f}%)")
+            failed = True
     if idle_pct > IDLE_LIMIT_PCT:
         print(f"POWER FAIL: idle is {idle_pct:.2f}% of full-load standard-cell power, limit {IDLE_LIMIT_PCT:.0f}%")
         failed = True
@@ -144,7 +162,8 @@ def main():
         print("POWER FAIL: scan shift draws more than search, but the sign-off power run uses the search workload")
         failed = True
     if not failed:
-        print(f"POWER PASS: idle {idle_pct:.2f}% of full load (limit {IDLE_LIMIT_PCT:.0f}%), search power is the greater")
+        print(f"POWER PASS at clk {func_period_ps:.1f} ps: idle {idle_pct:.2f}% of full load "
+              f"(limit {IDLE_LIMIT_PCT:.0f}%), search power is the greater")
     return 1 if failed else 0
 
 

@@ -21,6 +21,8 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+puts [format "clk period %.3f ps" [expr {[[get_clocks clk] period] * 1e12}]]
+
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 
