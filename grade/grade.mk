@@ -33,8 +33,9 @@ $(GRADE_SRC)/patched: $(GRADE)/src.stamp $(ECO_SRC)/patched
 	cp -a $(ECO_SRC) $(GRADE)/src.new && rm -f $(GRADE)/src.new/patched $(GRADE)/src.new/design.signoff.json
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE)/src.new < $$patch; done
 	python3 scripts/signoff_design.py $(GRADE)/src.new --as $(GRADE_SRC) --clock clk=$(GRADE_PERIOD_NS)
-	# Only files whose content changed are written, so a run that reads the copy goes on
-	rsync -a --delete --checksum $(GRADE)/src.new/ $(GRADE_SRC)/ && rm -rf $(GRADE)/src.new
+	# Only files whose content changed are written, and only they get a new date,
+	# so a run that reads the copy goes on and make sees what changed
+	rsync -rlp --delete --checksum $(GRADE)/src.new/ $(GRADE_SRC)/ && rm -rf $(GRADE)/src.new
 	touch $@
 
 grade-synth: $(GRADE_SRC)/patched
@@ -43,11 +44,20 @@ grade-synth: $(GRADE_SRC)/patched
 grade-bench: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) bench
 
+# The grade's flow through placement, and its placed netlist against the RTL
+.PHONY: grade-place grade-equiv
+grade-place: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) place
+
+grade-equiv: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) equiv
+
 # The grade's layout to GDS, through the copy's stages with the grade's settings
 .PHONY: grade-layout
 grade-layout: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) route
-	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) grade-final
+	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) grade-final-layout
+	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) -j 4 grade-final-timing
 include tools/grade.mk
 
 # The grade's signed layout: the routed database after the grade's own stages,

@@ -1,65 +1,108 @@
 #!/usr/bin/env bash
-# Runs every landing check in turn, keeps going past a failure, and ends with
-# one summary line. A step that cannot run counts as failed.
+# Runs every landing check, keeps going past a failure, and ends with one
+# summary line. A step that cannot run counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/ann_engine.toml
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+results=$out/steps.txt
+rm -f "$results"
+begin=$SECONDS
 
+# Thread budget
+# The grade's flow runs alone on its own 8 threads. After it the early sign-off
+# and the bench steps run side by side, so they share the budget between them.
+threads=${CI_THREADS:-$(nproc)}
+early_jobs=$(((threads + 1) / 2))
+bench_jobs=$((threads / 2))
+
+grade_config=signoff/ann_engine_1066.toml
+grade_place_def=build/g1066/build/pnr/place.def
+
+# Each step's log, time and result. The report of a failure is written in one
+# piece, so the two lanes do not mix their lines.
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name pass $((SECONDS - start))" >> "$results"
     echo "--- $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 25 "$out/$name.log"
+    echo "$name FAIL $((SECONDS - start))" >> "$results"
+    printf '%s\n' "--- $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:" \
+      "$(tail -n 25 "$out/$name.log")"
   fi
 }
 
-# Sign-off verdict lines: PARTIAL is the best that a partial run can give
-verdict() {
-  local log=$1
-  tail -n 1 "$log" | grep -q "SIGNOFF PARTIAL"
+passed() {
+  grep -q "^$1 pass " "$results" || { echo "$1 failed, so this step cannot run"; return 1; }
 }
 
-bench() {
-  signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/signoff_bench" -j 8 &&
-    verdict "$out/bench.log"
+# A partial run can give SIGNOFF PARTIAL at best, and only that passes
+partial() {
+  local name=$1
+  shift
+  signoff run "$@" && tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-# Release 1.2: the patched copy's bench, coverage and mutants on the ECO's configuration
+# Release 1.3: release 1.2's sources as the grade runs them
+grade_bench() {
+  passed sources &&
+    partial grade_bench "$grade_config" --only lock,design,bench,coverage,mutants \
+      --out "$out/signoff_grade_bench" -j "$bench_jobs"
+}
+
+grade_early() {
+  passed grade_place &&
+    partial grade_early "$grade_config" --early "$grade_place_def" --out "$out/signoff_grade_early" -j "$early_jobs"
+}
+
+grade_equiv() {
+  passed grade_place && make --no-print-directory grade-equiv
+}
+
+grade_floorplan() {
+  passed grade_place && python3 scripts/check_floorplan.py --def "$grade_place_def"
+}
+
+# Releases 1.1 and 1.2: the bench alone, since their recorded sign-offs hold
+# coverage and mutants
+release11_bench() {
+  partial release11_bench signoff/ann_engine.toml --only lock,design,bench \
+    --out "$out/signoff_release11_bench" -j "$bench_jobs"
+}
+
 eco_bench() {
-  make --no-print-directory eco-src eco-unit &&
-    signoff run signoff/ann_engine_eco.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco_bench" -j 8 &&
-    verdict "$out/eco_bench.log"
+  passed sources &&
+    partial eco_bench signoff/ann_engine_eco.toml --only lock,design,bench \
+      --out "$out/signoff_eco_bench" -j "$bench_jobs"
 }
 
-# The macros' timing views without power tables come from the flow
-early() {
-  make --no-print-directory views &&
-    signoff run "$config" --early build/pnr/place.def --out "$out/signoff_early" -j 8 &&
-    verdict "$out/early.log"
-}
+# Patched copies and the macros' timing views without power tables
+step sources make --no-print-directory eco-src grade-src views
 
-step bench bench
+# Grade's layout steps, alone
+step grade_place make --no-print-directory grade-place
+step grade_equiv grade_equiv
+step grade_floorplan grade_floorplan
+
+# Early sign-off beside the benches. It is the longest step, so it starts first.
+step grade_early grade_early &
+early_pid=$!
+
+step grade_bench grade_bench
+step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
-step place make --no-print-directory place
-step equiv make --no-print-directory equiv
-step early early
-step floorplan make --no-print-directory check-floorplan
-step atpg make --no-print-directory atpg-selftest atpg-selftest-bad
+step release11_bench release11_bench
+step atpg make --no-print-directory DFT_THREADS="$bench_jobs" atpg-selftest atpg-selftest-bad
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+wait "$early_pid"
+
+passes=$(grep -c ' pass ' "$results")
+failures=$(awk '$2 == "FAIL" { list = list (list ? " " : "") $1 } END { print list }' "$results")
+echo "failed steps: ${failures:-none}, $((SECONDS - begin)) s in all"
+echo "$passes passed, $(grep -c ' FAIL ' "$results") failed"
+[ -z "$failures" ]
