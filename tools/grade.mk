@@ -20,3 +20,11 @@ grade-start-timing: $(GRADE_SRC)/patched $(ECO_PNR)/final.odb.sum
 # post-route closure (flow/close_routed.tcl, which sets rcx_rules)
 export ROUTED_EXTRACT := extract_parasitics -for_timing -ext_model_file [set ::rcx_rules]
 export ROUTED_REPAIR  := repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args "-ext_model_file [set ::rcx_rules]"
+
+# The grade's design after its floorplan, written where its layout's DEF stands:
+# enough for sign-off's logic checks on a fault planted in the sources
+.PHONY: grade-fault-def
+grade-fault-def: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) floorplan
+	mkdir -p $(GRADE_FINAL)
+	STAGE_IN=$(GRADE_PNR)/floorplan.odb STAGE_OUT=$(GRADE_FINAL)/final.def $(LAYPNR) -exit flow/write_def.tcl
