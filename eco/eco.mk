@@ -24,8 +24,9 @@ $(ECO_SRC)/patched: $(ECO)/src.stamp
 	tar -cf - $(sort $(ECO_FILES)) | tar -xf - -C $(ECO)/src.new
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO)/src.new < $$patch; done
 	python3 scripts/signoff_design.py $(ECO)/src.new --as $(ECO_SRC)
-	# Only files whose content changed are written, so a run that reads the copy goes on
-	rsync -a --delete --checksum --exclude build $(ECO)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO)/src.new
+	# Only files whose content changed are written, and only they get a new date,
+	# so a run that reads the copy goes on and make sees what changed
+	rsync -rlp --delete --checksum --exclude build $(ECO)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO)/src.new
 	touch $@
 
 eco-synth: $(ECO_SRC)/patched

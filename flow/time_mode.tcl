@@ -1,6 +1,7 @@
-# Timing only: a routed layout with its parasitics, in one mode at one corner,
-# under the mode's constraints as the environment sets them (CLK_PERIOD_PS for a
-# speed grade). Nothing is changed or written back.
+# Timing only, in one mode at one corner: a routed layout with its parasitics,
+# or a placement on estimated wires with ideal clocks, under the mode's
+# constraints as the environment sets them (CLK_PERIOD_PS for a speed grade).
+# Nothing is changed or written back.
 source [file dirname [info script]]/common.tcl
 set_thread_count $::env(THREADS)
 
@@ -15,10 +16,16 @@ foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
-set ::clock_tree_built 1
+set routed [expr {$::env(SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_constraints [file join $::env(SDC_DIR) $mode.sdc]
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Summary
 set out $::env(TIMING_OUT)
@@ -50,5 +57,18 @@ foreach side {max min} {
     -digits 1 > $out.$check.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
+
+# Leakage of the standard cells at this corner, macros left out
+sta::redirect_string_begin
+report_power -digits 4
+set power [sta::redirect_string_end]
+set leakage 0.0
+foreach group {Sequential Combinational Clock} {
+  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)" $power -> watts]} {
+    error "no $group row in the power report"
+  }
+  set leakage [expr {$leakage + $watts}]
+}
+puts $summary [format "standard-cell leakage %.2f uW" [expr {$leakage * 1e6}]]
 close $summary
 puts [read [open $out.summary]]

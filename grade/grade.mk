@@ -55,7 +55,7 @@ grade-equiv: $(GRADE_SRC)/patched
 # The grade's layout to GDS, through the copy's stages with the grade's settings
 .PHONY: grade-layout
 grade-layout: $(GRADE_SRC)/patched
-	$(GRADE_MAKE) route
+	$(GRADE_MAKE) place
 	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) grade-final-layout
 	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) -j 4 grade-final-timing
 include tools/grade.mk

@@ -246,3 +246,10 @@ to_ns = "busy_end_ns"
 start = "build/eco/build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1066 MHz grade is laid out afresh but keeps release 1.2's die, ports, pin shapes, layers and pin order, so the controller's floorplan and integration stay as they are"
+
+# The mutant of the result cut that the bench cannot see: the sending side reset
+# by the APB reset directly, past its reset synchronizer
+[[fault]]
+patch = "tests/faults/cut_sender_reset.patch"
+build = "make grade-fault-def"
+fails = "crossings"
