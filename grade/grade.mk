@@ -11,13 +11,13 @@ GRADE_PERIOD_NS  = $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
 GRADE           := $(BUILD)/g1066
 GRADE_SRC       := $(GRADE)/src
 GRADE_BUILD     := $(GRADE)/build
-GRADE_PNR       := $(GRADE_BUILD)/pnr
+GRADE_PNR       := $(GRADE_BUILD)/pnr_grade
 GRADE_PATCHES   := $(sort $(wildcard grade/*.patch))
 GRADE_SETTINGS  := flow/settings_1066.tcl
 
 # The copy's make with the grade's build folder, period and flow settings.
 # Every bench run and the power measurement take the grade's period.
-GRADE_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) $(MAKE) --no-print-directory -C $(GRADE_SRC) \
+GRADE_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) PIN_DEF=$(abspath $(ECO_PNR))/final.def $(MAKE) --no-print-directory -C $(GRADE_SRC) \
   BUILD=$(abspath $(GRADE_BUILD)) SETTINGS=$(GRADE_SETTINGS) $(GRADE_FLOW_VARS) \
   WORKLOAD_ARGS="+test=workload +period_ns=$(GRADE_PERIOD_NS)" GATE_PLUSARGS="+period_ns=$(GRADE_PERIOD_NS)" \
   POWER_LIMITS=signoff/$(TOP)_1066.limits.toml
@@ -45,19 +45,21 @@ grade-bench: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) bench
 
 # The grade's flow through placement, and its placed netlist against the RTL
+GRADE_STAGES = $(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk)
 .PHONY: grade-place grade-equiv
 grade-place: $(GRADE_SRC)/patched
-	$(GRADE_MAKE) place
+	$(GRADE_MAKE) floorplan
+	$(GRADE_STAGES) $(abspath $(GRADE_PNR))/place.odb
 
 grade-equiv: $(GRADE_SRC)/patched
-	$(GRADE_MAKE) equiv
+	$(GRADE_MAKE) PNR=$(abspath $(GRADE_PNR)) -o $(abspath $(GRADE_PNR))/place.odb equiv
 
 # The grade's layout to GDS, through the copy's stages with the grade's settings
 .PHONY: grade-layout
 grade-layout: $(GRADE_SRC)/patched
-	$(GRADE_MAKE) place
-	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) grade-final-layout
-	$(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk) -j 4 grade-final-timing
+	$(GRADE_MAKE) floorplan
+	$(GRADE_STAGES) grade-final-layout
+	$(GRADE_STAGES) -j 4 grade-final-timing
 include tools/grade.mk
 
 # The grade's signed layout: the routed database after the grade's own stages,

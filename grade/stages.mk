@@ -1,20 +1,37 @@
-# Stages of the speed grade from placement on. The grade's make passes this file
-# to the patched copy's make beside its own Makefile, so the stages run with the
-# copy's flow, settings and exports; the placed database comes from the copy's
-# place stage.
+# Stages of the speed grade from the floorplan on. The grade's make passes this
+# file to the patched copy's make beside its own Makefile, so the stages run with
+# the copy's flow, settings and exports; the floorplan comes from the copy's own
+# stage, and the pins from the released layout (PIN_DEF).
 
 GRADE_PNR := $(BUILD)/pnr_grade
 FINAL     := $(BUILD)/final
 TIMING_MODES   := func shift capture mbist
 TIMING_CORNERS := ss tt ff
 
-# The copy's placement, repaired in every mode, then its clock tree and routing
-$(GRADE_PNR)/place.odb: $(PNR)/place.odb.sum flow/repair_modes.tcl flow/scenes.tcl $(BACKEND_DEPS)
+# The copy's floorplan with the released pins and reset multiplexers without
+# their consensus term, then the copy's grid, scan and placement stages
+$(GRADE_PNR)/floorplan.odb: $(PNR)/floorplan.odb.sum flow/grade_floorplan.tcl $(PIN_DEF) $(BACKEND_DEPS)
 	mkdir -p $(GRADE_PNR)
-	$(call RUN_BACKEND,repair_modes,$(PNR)/place.odb,$@)
+	$(call RUN_BACKEND,grade_floorplan,$(PNR)/floorplan.odb,$@)
 
-$(GRADE_PNR)/cts.odb: $(GRADE_PNR)/place.odb.sum flow/cts.tcl $(BACKEND_DEPS)
-	$(call RUN_BACKEND,cts,$(GRADE_PNR)/place.odb,$@)
+$(GRADE_PNR)/pdn.odb: $(GRADE_PNR)/floorplan.odb.sum flow/pdn.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,pdn,$(GRADE_PNR)/floorplan.odb,$@)
+
+$(GRADE_PNR)/scan.odb: $(GRADE_PNR)/pdn.odb.sum flow/scan_swap.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,scan_swap,$(GRADE_PNR)/pdn.odb,$@)
+
+$(GRADE_PNR)/place.odb: $(GRADE_PNR)/scan.odb.sum flow/place.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,place,$(GRADE_PNR)/scan.odb,$@)
+
+# Chain ends off synchronizer first stages, then setup repaired in every mode
+$(GRADE_PNR)/chains.odb: $(GRADE_PNR)/place.odb.sum flow/chain_ends.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,chain_ends,$(GRADE_PNR)/place.odb,$@)
+
+$(GRADE_PNR)/modes.odb: $(GRADE_PNR)/chains.odb.sum flow/repair_modes.tcl flow/scenes.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,repair_modes,$(GRADE_PNR)/chains.odb,$@)
+
+$(GRADE_PNR)/cts.odb: $(GRADE_PNR)/modes.odb.sum flow/cts.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,cts,$(GRADE_PNR)/modes.odb,$@)
 
 $(GRADE_PNR)/route.odb: $(GRADE_PNR)/cts.odb.sum flow/route.tcl $(BACKEND_DEPS)
 	$(call RUN_BACKEND,route,$(GRADE_PNR)/cts.odb,$@)
@@ -46,17 +63,17 @@ $(FINAL)/timing/%.summary: $(FINAL)/final.odb.sum $(FINAL)/final.spef flow/time_
 $(FINAL)/timing.txt: $(TIMING_SUMMARIES)
 	cat $^ > $@
 
-# The copy's placement at the slow corner in every mode, on estimated wires,
-# before the repair in every mode
-$(PNR)/place_timing/%.summary: private PNR = $(BUILD)/pnr/place_timing/$*
-$(PNR)/place_timing/%.summary: $(PNR)/place.odb.sum flow/time_mode.tcl
+# The placement at the slow corner in every mode, on estimated wires, before
+# the repair in every mode
+$(GRADE_PNR)/place_timing/%.summary: private PNR = $(BUILD)/pnr_grade/place_timing/$*
+$(GRADE_PNR)/place_timing/%.summary: $(GRADE_PNR)/place.odb.sum flow/time_mode.tcl
 	export TIMING_MODE=$* TIMING_CORNER=ss SDC_DIR=constraints SPEF= \
-	  TIMING_OUT=$(BUILD)/pnr/place_timing/$* THREADS=2; \
-	  $(call RUN_BACKEND,time_mode,$(BUILD)/pnr/place.odb,$(BUILD)/pnr/place_timing/$*/time_mode.odb) > /dev/null
+	  TIMING_OUT=$(BUILD)/pnr_grade/place_timing/$* THREADS=2; \
+	  $(call RUN_BACKEND,time_mode,$(BUILD)/pnr_grade/place.odb,$(BUILD)/pnr_grade/place_timing/$*/time_mode.odb) > /dev/null
 
-$(PNR)/place_timing.txt: $(foreach mode,$(TIMING_MODES),$(PNR)/place_timing/$(mode).summary)
+$(GRADE_PNR)/place_timing.txt: $(foreach mode,$(TIMING_MODES),$(GRADE_PNR)/place_timing/$(mode).summary)
 	cat $^ > $@
 
 .PHONY: grade-final-layout grade-final-timing
 grade-final-layout: $(FINAL)/final.gds
-grade-final-timing: $(FINAL)/timing.txt $(PNR)/place_timing.txt
+grade-final-timing: $(FINAL)/timing.txt $(GRADE_PNR)/place_timing.txt

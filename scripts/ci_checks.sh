@@ -18,7 +18,7 @@ early_jobs=$(((threads + 1) / 2))
 bench_jobs=$((threads / 2))
 
 grade_config=signoff/ann_engine_1066.toml
-grade_place_def=build/g1066/build/pnr/place.def
+grade_place_def=build/g1066/build/pnr_grade/place.def
 
 # Each step's log, time and result. The report of a failure is written in one
 # piece, so the two lanes do not mix their lines.
