@@ -2,9 +2,15 @@
 # Included from the Makefile after checks.mk and backend.mk, whose NETLIST,
 # CELL_MODELS, MACRO_MODELS, SIM_INCS, HANDOFF, LAYPNR and corner libraries it uses.
 
+# clk launch to capture interval (ps). A speed grade's make has its clk period
+# in the environment (CLK_PERIOD_PS), and the interval is that period cut to
+# the whole picosecond. Without it the interval is 1.0 ns.
+CLK_INTERVAL_PS ?= $(if $(CLK_PERIOD_PS),$(shell python3 -c 'import math; print(math.floor($(CLK_PERIOD_PS)))'),1000)
+CLK_INTERVAL_PS := $(CLK_INTERVAL_PS)
+
 CAPTURE_PATTERNS ?= $(BUILD)/dft/patterns.txt
 CAPTURE_CHAINS   ?= $(BUILD)/dft/chains.txt
-CAPTURE_TEST     ?= dft/ann_engine.test
+CAPTURE_TEST     ?= $(if $(filter 1000,$(CLK_INTERVAL_PS)),dft/ann_engine.test,$(BUILD)/dft/ann_engine_$(CLK_INTERVAL_PS).test)
 CAPTURE          := $(CHECKS)/capture
 CAPTURE_VECTORS  := $(CAPTURE)/vectors
 MARGIN_VECTORS   := $(CAPTURE)/margin_vectors
@@ -78,28 +84,30 @@ $(STIL_VIEW): $(CAPTURE_PATTERNS) $(CAPTURE_TEST) scripts/stil_write.py
 stil-check: $(STIL_VIEW)
 	mkdir -p $(CAPTURE)
 	python3 scripts/stil_read.py --stil $(STIL_VIEW) --patterns $(CAPTURE_PATTERNS) --netlist $(NETLIST) \
-	  --top $(TOP) | tee $(CAPTURE)/stil_check.log
+	  --top $(TOP) --clk-interval-ps $(CLK_INTERVAL_PS) | tee $(CAPTURE)/stil_check.log
 	grep -q '^STIL PASS' $(CAPTURE)/stil_check.log
 
 # Seen to fail: one strobe of the flush unload flipped, and the clk capture
-# pulse moved from 1.0 to 1.2 ns after the launch. Each copy must fail on
-# its own fault.
-STIL_BAD := $(CAPTURE)/bad
+# pulse moved 200 ps later (from 1.0 to 1.2 ns after the launch at 5 ns).
+# Each copy must fail on its own fault.
+STIL_BAD        := $(CAPTURE)/bad
+STIL_CAPTURE_NS  = $(shell python3 -c 'print(f"{(5000 + $(1)) / 1000:g}")')
 stil-check-bad: $(STIL_VIEW)
 	mkdir -p $(STIL_BAD)
 	awk '!done && /^    "scan_out\[0\]" = [LHX]/ { at = match($$0, /[LH]/); bit = substr($$0, at, 1); \
 	  $$0 = substr($$0, 1, at - 1) (bit == "L" ? "H" : "L") substr($$0, at + 1); done = 1 } { print }' \
 	  $(STIL_VIEW) > $(STIL_BAD)/strobe.stil
-	sed "/WaveformTable \"capture_clk\"/,/^  }/ s/'6ns' U;/'6.2ns' U;/" $(STIL_VIEW) > $(STIL_BAD)/interval.stil
+	sed "/WaveformTable \"capture_clk\"/,/^  }/ s/'$(call STIL_CAPTURE_NS,$(CLK_INTERVAL_PS))ns' U;/'$(call STIL_CAPTURE_NS,$(CLK_INTERVAL_PS) + 200)ns' U;/" \
+	  $(STIL_VIEW) > $(STIL_BAD)/interval.stil
 	for fault in strobe interval; do \
 	  ! cmp -s $(STIL_VIEW) $(STIL_BAD)/$$fault.stil || { echo "$@: the $$fault edit changed nothing"; exit 1; }; \
 	  if python3 scripts/stil_read.py --stil $(STIL_BAD)/$$fault.stil --patterns $(CAPTURE_PATTERNS) \
-	      --netlist $(NETLIST) --top $(TOP) > $(STIL_BAD)/$$fault.log 2>&1; then \
+	      --netlist $(NETLIST) --top $(TOP) --clk-interval-ps $(CLK_INTERVAL_PS) > $(STIL_BAD)/$$fault.log 2>&1; then \
 	    echo "$@: the read-back passed the $$fault edit"; exit 1; \
 	  fi; \
 	done
 	grep 'FAULT pattern 0: unload of chain 0' $(STIL_BAD)/strobe.log
-	grep 'FAULT clk launch to capture 1200 ps' $(STIL_BAD)/interval.log
+	grep 'FAULT clk launch to capture $(shell expr $(CLK_INTERVAL_PS) + 200) ps' $(STIL_BAD)/interval.log
 	@echo "$@: the read-back failed on both edits, as it must"
 
 # Vectors for the bench, taken from the STIL
@@ -110,9 +118,9 @@ $(MARGIN_VECTORS)/capture_vectors.svh: $(STIL_VIEW) scripts/stil_read.py tools/c
 	python3 scripts/stil_read.py --stil $(STIL_VIEW) --vectors $(MARGIN_VECTORS) $(MARGIN_SAMPLE) --top $(TOP)
 
 # Capture on the routed netlist: zero delay with the kit's models, SS delays
-# with 1.0 ns from launch to capture, FF delays for the holds. The three run
-# side by side, and each must compare every bit without a mismatch or a
-# timing check violation.
+# with the clk interval of the STIL from launch to capture, FF delays for the
+# holds. The three run side by side, and each must compare every bit without
+# a mismatch or a timing check violation.
 CAPTURE_RUNS := zero ss ff
 CAPTURE_ARGS_zero := -nospecify
 CAPTURE_ARGS_ss   := $(call CAPTURE_SDF,max,ss) -tchk_report $(CAPTURE)/ss_violations.txt
@@ -176,12 +184,12 @@ check-capture-bad: $(CAPTURE_VECTORS)/capture_vectors.svh
 	@echo "$@: the capture check failed on the flipped bit, as it must"
 
 # Launch to capture interval at SS cut until bits mismatch. Four runs go side
-# by side, 100 ps steps down from 1.0 ns, then 10 ps steps.
+# by side, 100 ps steps down from the clk interval, then 10 ps steps.
 capture-margin: $(CELL_MODELS) $(MARGIN_VECTORS)/capture_vectors.svh $(HANDOFF)/$(TOP)_ss.sdf
 	@$(need_netlist)
 	rm -rf $(CAPTURE)/margin
 	mkdir -p $(CAPTURE)/margin
-	python3 scripts/capture_margin.py --jobs $(CAPTURE_THREADS) --start 1000 --step 100 --resolution 10 \
+	python3 scripts/capture_margin.py --jobs $(CAPTURE_THREADS) --start $(CLK_INTERVAL_PS) --step 100 --resolution 10 \
 	  --work $(CAPTURE)/margin \
 	  --run '$(call CAPTURE_SIM,$(MARGIN_VECTORS)) $(call CAPTURE_SDF,max,ss) +clk_interval_ps={interval}' \
 	  | tee $(CAPTURE)/margin.txt
