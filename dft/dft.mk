@@ -5,7 +5,8 @@ DFT_BIN      := $(DFT)/atpg
 DFT_SOURCES  := $(sort $(wildcard dft/src/*.cpp))
 DFT_HEADERS  := $(sort $(wildcard dft/src/*.h))
 DFT_CELLS    := $(DFT)/cells.txt
-DFT_TEST     := dft/ann_engine.test
+# Another clk interval than 1.0 ns (CLK_INTERVAL_PS, tools/capture.mk) takes a copy of the test file
+DFT_TEST     := $(if $(filter 1000,$(CLK_INTERVAL_PS)),dft/ann_engine.test,$(DFT)/ann_engine_$(CLK_INTERVAL_PS).test)
 DFT_NETLIST  ?= $(PNR)/final.v
 DFT_THREADS  ?= 8
 DFT_SEED     ?= 1
@@ -15,11 +16,17 @@ DFT_LDLIBS   := -lz3 -lpthread
 DFT_CASE     := tests/cases/loc_small
 DFT_RUN       = $(DFT_BIN) $(1) --cells $(DFT_CELLS) --threads $(DFT_THREADS)
 
-.PHONY: atpg atpg-selftest atpg-selftest-bad atpg-cut-chain atpg-sim check-atpg check-atpg-bad
+.PHONY: atpg atpg-selftest atpg-selftest-bad atpg-clock-mix atpg-cut-chain atpg-sim check-atpg check-atpg-bad
 
 $(DFT_BIN): $(DFT_SOURCES) $(DFT_HEADERS) dft/dft.mk
 	mkdir -p $(DFT)
 	$(DFT_CXX) $(DFT_CXXFLAGS) -o $@ $(DFT_SOURCES) $(DFT_LDLIBS)
+
+$(DFT)/ann_engine_%.test: dft/ann_engine.test
+	mkdir -p $(DFT)
+	sed 's/^clock clk 1\.0$$/clock clk '$$(python3 -c 'print($* / 1000)')'/' $< > $@.tmp
+	grep -q '^clock clk [0-9.]*$$' $@.tmp && ! cmp -s $< $@.tmp
+	mv $@.tmp $@
 
 # Cell functions are the same at every corner, so the typical files serve.
 $(DFT_CELLS): dft/cells.py $(call lib_set,TT) $(MACRO_LIBS)
@@ -89,6 +96,20 @@ atpg-selftest-bad: atpg-selftest
 	if diff -q $(DFT)/selftest_bad/expected.sorted $(DFT)/selftest/faults.sorted > /dev/null; then \
 	  echo "$@: the comparison passed a wrong fault line"; exit 1; fi
 	@echo "$@: both bad inputs failed, as they must"
+
+# Two-clock case: x_gate/Y is of the clk logic, but only a pclk capture tests it. Its
+# solver test must be graded with pclk, so every test is confirmed and both of its
+# transition faults are detected. The program before the fix failed here.
+DFT_CLOCKS_CASE := tests/cases/loc_clocks
+atpg-clock-mix: $(DFT_BIN) $(DFT_CELLS)
+	mkdir -p $(DFT)/clock_mix
+	$(call DFT_RUN,generate) --netlist $(DFT_CLOCKS_CASE)/netlist.v --config $(DFT_CLOCKS_CASE)/test.cfg \
+	  --output $(DFT)/clock_mix --random-batches 0 $(DFT_OPTIONS) > $(DFT)/clock_mix/atpg.log 2>&1 \
+	  || { cat $(DFT)/clock_mix/atpg.log; echo "$@: the run failed"; exit 1; }
+	grep '^ *[0-9.]* s  deterministic' $(DFT)/clock_mix/atpg.log
+	! grep -q ' [1-9][0-9]* not confirmed' $(DFT)/clock_mix/atpg.log
+	test $$(grep -c '^x_gate/Y st[rf] DT ' $(DFT)/clock_mix/faults.txt) = 2
+	@echo "$@: every solver test confirmed, x_gate/Y detected"
 
 # Seen to fail: the scan input of the first scan flop in the netlist is tied low in a copy, which cuts its
 # chain. The run must stop on the chain check; its coverage shows what the cut costs.

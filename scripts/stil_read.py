@@ -847,8 +847,9 @@ def check(args):
             faults.append(f"{kind} captures differ in timing")
         figures[kind] = dict(sorted(sets)[0])
         entry = figures[kind]
-        if entry["interval"] != LIMITS["interval"][kind]:
-            faults.append(f"{kind} launch to capture {entry['interval']} ps, not {LIMITS['interval'][kind]}")
+        interval = args.clk_interval_ps if kind == "clk" else LIMITS["interval"][kind]
+        if entry["interval"] != interval:
+            faults.append(f"{kind} launch to capture {entry['interval']} ps, not {interval}")
         if not 0 <= entry["scan_en_fall"] <= LIMITS["scan_en_fall_latest"]:
             faults.append(f"{kind}: scan_en falls {entry['scan_en_fall']} ps after the last shift edge")
         if entry["launch"] < LIMITS["launch_earliest"]:
@@ -1089,6 +1090,8 @@ def main():
     parser.add_argument("--patterns")
     parser.add_argument("--netlist")
     parser.add_argument("--top", default="ann_engine")
+    parser.add_argument("--clk-interval-ps", type=int, default=LIMITS["interval"]["clk"],
+                        help="clk launch to capture interval that the read-back expects")
     parser.add_argument("--vectors", metavar="DIR", dest="out")
     parser.add_argument("--clk", type=int, default=4, help="clk patterns in the vector sample")
     parser.add_argument("--pclk", type=int, default=2, help="pclk patterns in the vector sample")

@@ -881,10 +881,15 @@ DeterministicResult runDeterministic(Engine& engine, std::vector<TestPattern>& p
                 fill(pattern);
                 filled.push_back(std::move(pattern));
             }
+        // A target of one clock's logic can get its test from the other clock
+        // (a fault with flops of both on each side), and a batch simulates one
+        // capture clock, so a group ends where the clock changes.
         int keptBefore = (int)patterns.size();
-        for (size_t first = 0; first < filled.size(); first += 64) {
+        for (size_t first = 0, next = 0; first < filled.size(); first = next) {
             std::vector<const TestPattern*> group;
-            for (size_t p = first; p < filled.size() && p < first + 64; ++p) group.push_back(&filled[p]);
+            for (next = first; next < filled.size() && next < first + 64 && filled[next].clock == filled[first].clock;
+                 ++next)
+                group.push_back(&filled[next]);
             engine.loadBatch(batch, group);
             engine.simulator.simulate(batch);
             std::vector<std::pair<int, uint64_t>> detections;

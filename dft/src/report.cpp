@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 #include <fstream>
@@ -72,10 +73,14 @@ void writeReport(const std::string& path, const Engine& engine, const ReportInpu
     out << format("%zu chains, shift length %d, shift period %.1f ns; %zu scan flops of %zu flops\n",
                   design.chains.size(), design.shiftLength, design.config.shiftPeriod, design.scanFlops.size(),
                   design.flops.size());
-    for (size_t c = 0; c < design.config.clocks.size(); ++c)
-        out << format("procedure %s: load, scan enable low, launch and capture pulses %.1f ns apart, other "
+    // One decimal, unless the interval needs picoseconds (0.937 ns for the speed grade)
+    for (size_t c = 0; c < design.config.clocks.size(); ++c) {
+        double interval = design.config.clocks[c].second;
+        int digits = std::fabs(interval * 10 - std::round(interval * 10)) < 1e-9 ? 1 : 3;
+        out << format("procedure %s: load, scan enable low, launch and capture pulses %.*f ns apart, other "
                       "clocks held, unload\n",
-                      design.config.clocks[c].first.c_str(), design.config.clocks[c].second);
+                      design.config.clocks[c].first.c_str(), digits, interval);
+    }
     out << "held ports:";
     for (auto& hold : design.config.holds) out << " " << hold.first << "=" << hold.second;
     out << " " << design.config.scanEnable << "=0 in capture\n";
