@@ -106,8 +106,19 @@ switch $::env(HANDOFF_STEP) {
     read_constraints [file join [file dirname $::env(FUNC_SDC)] $mode.sdc]
     write_sdc $out/${top}_$mode.sdc
 
+    # The writer names the slow library in every set_driving_cell, which a
+    # read at TT or FF cannot find. The cell name alone resolves at any corner.
+    set source [open $out/${top}_$mode.sdc]
+    set text [read $source]
+    close $source
+    regsub -all -line {^(set_driving_cell .*)-library \S+ } $text {\1} text
+    if {[regexp -line {^set_driving_cell .*-library } $text]} {
+      error "handoff: a set_driving_cell in ${top}_$mode.sdc still names a library"
+    }
+
     # Mean arrivals, so the chip can place each budget against its clock pin
-    set sdc [open $out/${top}_$mode.sdc a]
+    set sdc [open $out/${top}_$mode.sdc w]
+    puts -nonewline $sdc $text
     puts $sdc "\n# Port delays count from the reference pin, the port register nearest the mean"
     puts $sdc "# clock arrival. Mean arrival after the clock pin (ps), with extracted parasitics:"
     foreach clock {clk pclk tck} {

@@ -369,6 +369,47 @@ switch $::env(READBACK_STEP) {
     }
   }
 
+  sdc {
+    # One mode's file as handed off, read strictly on the netlist with one
+    # corner's libraries. A warning of the read is a fault as well, because a
+    # timer that warns on a driving cell drops it and times the port without.
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$views/${top}_$mode.sdc"}]
+    foreach lib [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_verilog $views/$top.v
+    link_design $top
+
+    sta::redirect_string_begin
+    set status [catch {read_constraints $sdc} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    set faults [regexp -all -inline -line {^.*\m(?:[Ww]arning|[Ee]rror)\M.*$} $text]
+    if {$status} {
+      lappend faults "read stopped: $message"
+    }
+    if {[llength $faults]} {
+      puts [join [lrange $faults 0 19] \n]
+      error "readback: [llength $faults] warnings or errors reading [file tail $sdc] at [string toupper $corner]"
+    }
+
+    # The clk period of the mode, 10 ns in shift and the grade's elsewhere
+    set clock [get_clocks -quiet clk]
+    if {$clock eq ""} {
+      error "readback: [file tail $sdc] has no clock clk"
+    }
+    set period [get_property $clock period]
+    if {abs($period - $::env(CLK_PERIOD)) > 1e-3} {
+      error "readback: clk in [file tail $sdc] has a period of $period ps, not $::env(CLK_PERIOD) ps"
+    }
+    set drivers [llength [regexp -all -inline -line {^set_driving_cell } [read_text $sdc]]]
+    set periods [lmap clock [all_clocks] {format "%s %g" [get_full_name $clock] [get_property $clock period]}]
+    puts "readback: [file tail $sdc] reads at [string toupper $corner] without a warning,\
+      $drivers driving cells, clocks [join $periods {, }]"
+  }
+
   flat {
     # The routed netlist and its SPEF at one corner, timed in one mode
     set mode $::env(MODE)
@@ -420,15 +461,6 @@ switch $::env(READBACK_STEP) {
     write_text $check_dir/flat_${mode}_$corner.txt [list boundary [boundary_commands $commands] \
       clocks $clocks capacitances $capacitances times $times unclocked $::unclocked]\n
     puts "readback: flat timing of $mode mode at [string toupper $corner], [dict size $times] arcs through [llength $bits] ports"
-
-    # At SS, where its drivers' library is loaded: the mode's file as handed
-    # off resolves on this netlist, every name found
-    if {$corner eq "ss"} {
-      read_constraints $views/${top}_$mode.sdc $mode
-      set_mode $mode
-      set periods [lmap clock [all_clocks] {format "%s %g" [get_full_name $clock] [get_property $clock period]}]
-      puts "readback: ${top}_$mode.sdc, clocks [join $periods {, }]"
-    }
 
     # Once: the netlist with supplies links to the same cells
     if {$mode eq "func" && $corner eq "ss"} {

@@ -6,9 +6,10 @@ under ``build/handoff/``, from the final database that ``make final`` leaves in
 ``build/pnr/``. ``HANDOFF_PNR`` names another layout folder, for example
 ``HANDOFF_PNR=build/eco/build/pnr`` for an ECO layout, and ``HANDOFF`` another
 output folder. ``make handoff-check`` reads every view back in the tools an
-integrator uses. This record is of the release 1.1 layout (``final.odb.sum``
+integrator uses. The record is of the release 1.1 layout (``final.odb.sum``
 9c39c042), with the views written to a folder of their own
-(``make handoff HANDOFF=build/views_work/handoff``).
+(``make handoff HANDOFF=build/views_work/handoff``), up to the section on port
+drivers, which also covers release 1.2 and the 1066 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,8 @@ integrator uses. This record is of the release 1.1 layout (``final.odb.sum``
      - the flow's extraction of the routed layout
      - copy of ``pnr/final.spef``
    * - ``ann_engine_{func,shift,capture,mbist}.sdc``
-     - each mode's constraints resolved on the layout
-     - ``write_sdc`` after reading the mode
+     - each mode's constraints resolved on the layout, port drivers named by cell alone
+     - ``write_sdc`` after reading the mode, then the library taken out of each driver
 
 How the views are made
 ----------------------
@@ -66,8 +67,12 @@ below times both sides with them.
 
 Each mode's SDC is read with the flow's strict reader and written back with all
 three corners loaded, so the reference pin of the port budgets is the register
-nearest the mean clock arrival at every corner. Each file ends with those mean
-arrivals, so the chip can place the budgets against the block's clock pins:
+nearest the mean clock arrival at every corner. The writer names the SS library
+in every ``set_driving_cell``, which a timer with the TT or FF libraries cannot
+find. The script therefore takes ``-library`` out of those lines, and each
+driver is named by its cell alone (``-lib_cell BUFx4_ASAP7_75t_R``). Each file
+ends with the mean arrivals, so the chip can place the budgets against the
+block's clock pins:
 
 =========  =========  =========  =========
 Clock      SS (ps)    TT (ps)    FF (ps)
@@ -92,9 +97,14 @@ Read-back
 * Netlist and SPEF in OpenSTA at each corner: 0 unannotated and 0 partially
   annotated drivers. The netlist with supplies links with the same 74,058
   instances.
-* SDC: all four files read strictly in OpenSTA on the netlist at SS, where the
-  library that their drivers name is loaded, every name found, each mode with
-  its clocks (``clk`` at 10 ns in shift, 1 ns otherwise).
+* SDC: each of the four files read strictly in OpenSTA on the netlist at SS,
+  TT and FF, one session a mode and corner. Every name must be found, and a
+  warning of the read fails as an error does. ``clk`` must have the period of
+  the mode file (10 ns in shift, 1 ns otherwise), or ``CLK_PERIOD_PS`` from the
+  environment outside shift.
+* LEF pins against a reference abstract, when ``HANDOFF_REFERENCE_LEF`` names
+  one (``scripts/lef_pins.py``). Names, pin order, direction, use, layers and
+  every shape must be equal, and so must the outline.
 * Liberty: each model in a wrapper that passes every port through, timed in
   OpenSTA against the flat netlist with its SPEF, in the same mode and at the
   same corner, one session each.
@@ -244,6 +254,82 @@ inputs are searched again one by one, at two searches each. Eight sessions at
 one thread each ran side by side, so the 12 flat sessions need two rounds,
 about 25 minutes in all.
 
+Port drivers at every corner
+----------------------------
+
+Until this change each mode's SDC named the SS library in its 596 driving
+cells (``set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``),
+because the writer names the library in which the session found the cell. The
+read-back read the files at SS only, so it could not see that a timer with the
+TT or FF libraries stops at the first of those lines::
+
+  Error 115: ann_engine_func.sdc line 1903, library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found.
+
+The hand-off script now drops ``-library`` from those lines, and the read-back
+reads every mode's file at SS, TT and FF, one session each (about 12 s). It
+fails on an error or a warning of the read, and on a ``clk`` period other than
+the mode's, so a speed grade's copy must carry its own period.
+``make handoff-sdc-check-bad`` puts the SS library back into every driver of
+the func file and passes only if the read at TT fails on it::
+
+  read stopped: Error 115: ann_engine_func_ss_library.sdc line 1903, library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found.
+
+A layout that keeps the footprint of an earlier release can also be held to
+that release's pins. With ``HANDOFF_REFERENCE_LEF`` set, ``make handoff-check``
+compares the abstract's outline and pins with the reference, pin by pin in
+file order. ``make handoff-lef-pins-bad`` moves ``apb_paddr[0]`` by four M5
+tracks (0.864 um) in a copy of the abstract and passes only if the comparison
+fails::
+
+  lef_pins: FAULT pin apb_paddr[0]: 1 shapes, reference 1; here only M5 (3.024 0 3.048 0.084); reference only M5 (2.16 0 2.184 0.084)
+
+Release 1.2 again, and the 1066 MHz grade
+-----------------------------------------
+
+Release 1.2's views were written again from its layout with the drivers fixed
+(``make eco-handoff``, in ``build/eco/build/handoff``, working tree on commit
+``85b974d``). The copy's make ran with the pattern set and the ATPG binary
+marked up to date (``-o``), because their sources carry newer dates than the
+release run's pattern set and the ATPG takes about an hour. The other views
+were made again. All 12 SDC reads passed, ``clk`` at 1 ns outside shift and
+10 ns in shift. The 12 read-back summaries are byte for byte those of the
+release run, with the worst difference 5.6 ps on the setup of ``scan_en`` in
+shift at TT. The GDS equals the layout's, the abstract read back with 814
+signal pins, and the SDF and STIL checks passed.
+
+The views of the 1066 MHz grade come from its development layout
+(``build/g1066/dev_layout``, first run, not signed off), written by the
+grade's copy with ``CLK_PERIOD_PS=937.5`` into ``build/g1066/build/handoff``,
+with release 1.2's abstract as the reference LEF. Every session ran on one
+thread, four at a time.
+
+========  =========  ===========  ============  ======================================
+Mode      ``clk``    Arcs         Worst (ps)    Worst arc
+========  =========  ===========  ============  ======================================
+func      937.5 ps   2,978        +1.1 (SS)     ``apb_paddr[10]`` setup from ``pclk``
+shift     10 ns      3,056        -10.4 (SS)    ``rst_n`` setup from ``clk``
+capture   937.5 ps   2,968        +1.1 (SS)     ``apb_paddr[10]`` setup from ``pclk``
+mbist     937.5 ps   2,978        +1.1 (SS)     ``apb_paddr[10]`` setup from ``pclk``
+========  =========  ===========  ============  ======================================
+
+Each mode's file read at all three corners without a warning, and all 12
+models agree with the flat timing at 785 ports. The one large difference is
+the setup of ``rst_n`` rising in shift, 562.9 ps in the model against 573.3 ps
+flat at SS (-6.2 ps at TT, -4.0 ps at FF). It is inside the 11.5 ps that the
+2% rule gives, but the model is the optimistic side. The SDF check passed on
+1,140,818 cell arcs, the GDS equals the layout's and the abstract read back
+with 814 signal pins.
+
+The pins do not match release 1.2. The outline, both supply pins and the pin
+order are equal, but 776 of the 814 signal pins lie elsewhere on their edge,
+on the same layer, 0.1 to 29.7 um away (median 2.7 um)::
+
+  lef_pins: FAULT pin apb_paddr[0]: 1 shapes, reference 1; here only M5 (3.696 0 3.72 0.084); reference only M5 (2.16 0 2.184 0.084)
+
+The development layout therefore does not drop into release 1.2's place in
+the chip, and the grade's layout has to take its pins from release 1.2. The
+grade's STIL view was not made, because it needs the grade's own pattern set.
+
 Not checked
 -----------
 
@@ -257,5 +343,5 @@ Not checked
   are not compared, only the arcs that they enter.
 * The netlist with supplies was linked, not compared against the layout as in
   LVS.
-* The SDC files were read, not timed again in each mode here, since sign-off
-  does that.
+* The SDC files were read at every corner, not timed again in each mode here,
+  since sign-off does that.
