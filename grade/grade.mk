@@ -20,7 +20,10 @@ GRADE_SETTINGS  := flow/settings_1066.tcl
 GRADE_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) PIN_DEF=$(abspath $(ECO_PNR))/final.def $(MAKE) --no-print-directory -C $(GRADE_SRC) \
   BUILD=$(abspath $(GRADE_BUILD)) SETTINGS=$(GRADE_SETTINGS) $(GRADE_FLOW_VARS) \
   WORKLOAD_ARGS="+test=workload +period_ns=$(GRADE_PERIOD_NS)" GATE_PLUSARGS="+period_ns=$(GRADE_PERIOD_NS)" \
-  POWER_LIMITS=signoff/$(TOP)_1066.limits.toml
+  POWER_LIMITS=signoff/$(TOP)_1066.limits.toml HANDOFF_REFERENCE_LEF=$(abspath $(RELEASE12_LEF))
+
+# Release 1.2's abstract, whose pins the grade's LEF must equal
+RELEASE12_LEF := $(ECO_BUILD)/handoff/$(TOP).lef
 
 $(call stamp,$(GRADE)/src.stamp,$(GRADE_PATCHES) $(GRADE_CONFIG) scripts/signoff_design.py,$(GRADE_PERIOD_PS))
 
@@ -69,18 +72,23 @@ GRADE_FINAL      := $(GRADE_BUILD)/final
 GRADE_LAYOUT      = $(addprefix $(abspath $(GRADE_FINAL))/,final.odb final.def final.v final.spef final.gds)
 GRADE_CHECK_MAKE  = $(GRADE_MAKE) PNR=$(abspath $(GRADE_FINAL)) $(addprefix -o ,$(GRADE_LAYOUT))
 GRADE_OWN_CHECKS  = $(filter-out check-floorplan,$(OWN_CHECKS))
+GRADE_JOBS       ?= 3
 
 .PHONY: grade-check-floorplan grade-own-checks grade-picture grade-handoff
 grade-check-floorplan: $(GRADE_SRC)/patched
 	python3 scripts/check_floorplan.py --def $(GRADE_PNR)/place.def
 	python3 scripts/check_floorplan.py --def $(GRADE_FINAL)/final.def --routed --flow $(GRADE_SRC)/flow
 
-grade-own-checks: $(GRADE_SRC)/patched
+grade-own-checks: $(GRADE_SRC)/patched release12-lef
 	status=0; $(MAKE) --no-print-directory grade-check-floorplan || status=1; \
-	  $(GRADE_CHECK_MAKE) -k -j 3 $(GRADE_OWN_CHECKS) || status=1; exit $$status
+	  $(GRADE_CHECK_MAKE) -k -j $(GRADE_JOBS) $(GRADE_OWN_CHECKS) || status=1; exit $$status
 
 grade-picture: $(GRADE_SRC)/patched
 	$(GRADE_CHECK_MAKE) picture
 
-grade-handoff: $(GRADE_SRC)/patched
+grade-handoff: $(GRADE_SRC)/patched release12-lef
 	$(GRADE_CHECK_MAKE) handoff handoff-check
+
+.PHONY: release12-lef
+release12-lef: $(ECO_PNR)/final.gds eco-src
+	$(ECO_CHECK_MAKE) $(abspath $(RELEASE12_LEF))

@@ -6,15 +6,21 @@ models, each mode's constraint folder, the netlist and layout, the macros'
 views, the [frozen] start, extra benches, fault patches and simulation models.
 
 The specification document that design.json names is left out: it describes
-the design and no check takes a figure or a verdict from its text. --list
-prints each file with its own hash, to see what moved."""
+the design and no check takes a figure or a verdict from its text. A GDS is
+hashed without the dates in its library and structure headers, which the
+stream writer sets to the time of writing. --list prints each file with its
+own hash, to see what moved."""
 import argparse
 import glob
 import hashlib
 import json
 import os
+import struct
 import sys
 import tomllib
+
+# GDS records whose data are dates: BGNLIB and BGNSTR
+GDS_DATED = {0x01, 0x05}
 
 
 def expand(path, variables):
@@ -95,6 +101,25 @@ def inputs(config_path):
     return sorted(set(found)), table.get("name", os.path.splitext(os.path.basename(config_path))[0])
 
 
+def file_digest(path):
+    with open(path, "rb") as stream:
+        data = stream.read()
+    if not path.endswith(".gds"):
+        return hashlib.sha1(data).hexdigest()
+    digest = hashlib.sha1()
+    position = 0
+    while position < len(data):
+        length = struct.unpack_from(">H", data, position)[0]
+        if length < 4 or position + length > len(data):
+            sys.exit(f"signoff_inputs: {path}: broken GDS record at byte {position}")
+        kind = data[position + 2]
+        digest.update(data[position:position + 4] if kind in GDS_DATED else data[position:position + length])
+        position += length
+        if kind == 0x04:
+            break
+    return digest.hexdigest()
+
+
 def record_rows(name):
     """The configuration's rows of the run record, which --release compares with"""
     try:
@@ -117,8 +142,7 @@ def main():
     if args.list:
         print(f"{hashlib.sha1(rows.encode()).hexdigest()}  runs/signoff.csv, the rows of {name}")
     for path in paths:
-        with open(path, "rb") as stream:
-            digest = hashlib.sha1(stream.read()).hexdigest()
+        digest = file_digest(path)
         whole.update(f"{path} {digest}\n".encode())
         if args.list:
             print(f"{digest}  {path}")
