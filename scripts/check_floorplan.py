@@ -353,8 +353,8 @@ def chain_next(layout, net, by_pin, scan_masters, lockup_master, seen):
                 master = layout.components.get(inst, ("", None))[0]
                 if master.startswith(scan_masters) and pin == "SI":
                     return ("flop", inst)
-                # Repair may give the latch another threshold voltage
-                if master.rsplit("_", 1)[0] == lockup_master.rsplit("_", 1)[0] and pin == "D":
+                # Repair may give the latch another size or threshold voltage
+                if re.sub(r"x\d.*", "", master) == re.sub(r"x\d.*", "", lockup_master) and pin == "D":
                     return ("latch", inst)
             for inst, pin in layout.nets.get(current, []):
                 master = layout.components.get(inst, ("", None))[0]
