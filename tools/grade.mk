@@ -21,10 +21,11 @@ grade-start-timing: $(GRADE_SRC)/patched $(ECO_PNR)/final.odb.sum
 export ROUTED_EXTRACT := extract_parasitics -for_timing -ext_model_file [set ::rcx_rules]
 export ROUTED_REPAIR  := repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args "-ext_model_file [set ::rcx_rules]"
 
-# The grade's design after its floorplan, written where its layout's DEF stands:
+# The grade's design after its own floorplan stage, written where its layout's DEF stands:
 # enough for sign-off's logic checks on a fault planted in the sources
 .PHONY: grade-fault-def
 grade-fault-def: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) floorplan
+	$(GRADE_STAGES) $(abspath $(GRADE_PNR))/floorplan.odb
 	mkdir -p $(GRADE_FINAL)
 	STAGE_IN=$(GRADE_PNR)/floorplan.odb STAGE_OUT=$(GRADE_FINAL)/final.def $(LAYPNR) -exit flow/write_def.tcl
