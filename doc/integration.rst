@@ -12,6 +12,9 @@ record of the release sign-off describes, unless another record is named. Every 
 SRAM macros is an estimate, because the platform gives their timing at the typical corner only and their power is
 a stated figure.
 
+The notes describe the 1.0 GHz grade. The 1066 MHz grade (release 1.3) is the same block with a faster ``clk``,
+and section Speed grade 1066 MHz gives what differs for the chip.
+
 
 Outline and pins
 ================
@@ -86,6 +89,11 @@ Ports                                     Budget  Modes
 ========================================  ======  ========================================================
 
 The valid time of ``tap_tdo`` after the falling edge of ``tck`` is given in Interface, section Integration.
+
+The code port keeps up to 36 requests outstanding, and the block adds 3 cycles of registers to the DRAM round
+trip. At one neighbor every 2 cycles the 36 credits cover 72 cycles, so the block keeps its full rate while the
+round trip at the pins is at most 69 cycles, which is 69 ns at 1.0 GHz. A longer round trip of R cycles gives
+(R + 3) / 36 cycles a neighbor.
 
 
 Resets
@@ -271,3 +279,44 @@ modes that bound the ``clk`` and ``pclk`` crossings without clock latency, the `
 ``pclk`` registers carry the ``pclk`` insertion delay in the model (about 70 ps at SS), which the bound leaves out.
 Flat timing of the same path with its clock tree gives the same figure, and a chip that keeps the bound without
 clock latency may take those arcs as pessimistic.
+
+
+Speed grade 1066 MHz
+====================
+
+Release 1.3 runs ``clk`` at 937.5 ps (1066.7 MHz), the CK of an LPDDR5X-8533 buffer DRAM. It has the function,
+ports, registers, outline, pin positions and layers of release 1.2 and is laid out again in the same footprint,
+so it takes the same place in the controller floorplan. The port budgets are the same numbers of picoseconds,
+so the chip's side of each port is unchanged. The chip sees these differences:
+
+===============================================  =====================  ======================
+Item                                             1.0 GHz (release 1.2)  1066 MHz (release 1.3)
+===============================================  =====================  ======================
+``clk`` in func and mbist                        1.0 ns                 937.5 ps
+Launch and capture pulses of transition test     1 ns apart             937.5 ps apart
+``rst_n`` low for at least 8 ``clk`` cycles      8 ns                   7.5 ns
+Macro power, ``fakeram_256x64``, each            2.5 mW                 2.67 mW
+Macro power, other macros, each                  1.5 mW                 1.6 mW
+Macro power, all 14 (estimate)                   23.0 mW                24.5 mW
+Longest DRAM round trip at full rate, 69 cycles  69 ns                  64.7 ns
+===============================================  =====================  ======================
+
+The shift clock (10 ns), ``pclk`` (10 ns) and ``tck`` (40 ns), the ``presetn`` minimum, the 1 ns bound on the
+resets and every figure given in cycles stay as they are. A buffer DRAM whose round trip lies between 64.7 and
+69 ns keeps the full rate in the 1.0 GHz grade but not in this one.
+
+==================================================  =======================  =====================
+Figure of the routed layout                         Value                    Source
+==================================================  =======================  =====================
+``clk`` insertion delay at SS (limit 350 ps)        258.5 ps                 clock report
+``clk`` skew at SS (limit 80 ps)                    41.0 ps                  clock report
+Sustained search power at TT                        53.9 mW                  sign-off ``power``
+Static drop at search power (limit 2.4%)            1.46% on VSS, 1.31% VDD  sign-off ``ir``
+==================================================  =======================  =====================
+
+``make grade-handoff`` builds the views of the grade under ``build/g1066/build/handoff/`` from its routed layout
+and reads them back, as section Views describes for the 1.0 GHz grade. They are the GDS, the LEF abstract, whose
+pins equal those of release 1.2's abstract, the timing models for each mode at SS, TT and FF, the netlists with
+and without supplies, the SPEF, the SDF of each corner, and one SDC for each mode with ``clk`` at 937.5 ps in
+func, capture and mbist. The driving cells of these SDC files name no corner's library, so they read at any
+corner. The chip times the grade with its own models and SDC, never with those of the 1.0 GHz grade.

@@ -38,7 +38,7 @@ Clocks and resets
    * - ``clk``
      - in
      - 1
-     - 1.0 GHz, 100 MHz in shift
+     - 1.0 GHz or 1066.7 MHz by speed grade, 100 MHz in shift
      - south
      -
    * - ``rst_n``
@@ -762,8 +762,9 @@ Integration
   takes its output enable from the chip's TAP, since ``tap_tdo`` is always driven.
 * The IDCODE manufacturer field is 0. A chip that needs its own value sets the TAP controller's ``IDCODE_VALUE``
   parameter and rebuilds the block.
-* For launch-off-capture test the chip delivers two ``clk`` pulses 1 ns apart after ``scan_en`` has settled low,
-  with ``test_mode`` high and ``trst_n`` low throughout.
+* For launch-off-capture test the chip delivers two ``clk`` pulses one ``clk`` period apart (1 ns, or 937.5 ps
+  in the 1066 MHz grade) after ``scan_en`` has settled low, with ``test_mode`` high and ``trst_n`` low
+  throughout.
 * The ``clk`` insertion delay is at most 350 ps, for balancing with the controller fabric.
 * The block's static drop is 1.32% on each rail at its sustained search power, 55% of its 2.4% budget (3% at
   1.25 times that power). The drop of the chip grid and package adds to it and must be budgeted at chip level.

@@ -9,8 +9,9 @@ with PQ distances looked up in on-chip tables, keeps the best candidates in a so
 L2 distance of every node it expands and returns the best 16 of those.
 
 The block is ``ann_engine``, one flat level in ASAP7 at 1.0 GHz with about 64,000 placed cells and 14 SRAM
-macros. Every port, register and data format is given in the interface document. This document describes how
-the engine works and how it is built. Figures that are not yet measured are marked as estimates, and every
+macros. A second speed grade runs the same design at 1066 MHz (section Speed grades). Every port, register and
+data format is given in the interface document. This document describes how the engine works and how it is
+built. Figures that are not yet measured are marked as estimates, and every
 figure that rests on the SRAM macros is an estimate, because the platform gives their timing and power at the
 typical corner only.
 
@@ -356,7 +357,8 @@ Clocks, modes and resets
      - March C- at 1.0 GHz
 
 Every mode defines all three clocks, so no register is left unclocked in any mode. ``scan_en`` is timed only in
-``shift``, at 10 ns.
+``shift``, at 10 ns. The periods above are those of the 1.0 GHz grade. The 1066 MHz grade runs ``clk`` at
+937.5 ps in ``func``, ``capture`` and ``mbist`` (section Speed grades).
 
 Resets
 ------
@@ -403,6 +405,190 @@ Query framing
 The table words it wrote are garbage, but the next good packet rewrites every one of them before its search can
 start.
 
+
+Speed grades
+============
+
+The block comes in two speed grades. They share one RTL and one function, that of release 1.2, and each grade
+is laid out on its own in the same footprint, so the controller floorplan takes either of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 10 20
+
+   * - Grade
+     - ``clk`` period
+     - ``clk`` source
+     - Release
+     - Sign-off configuration
+   * - 1.0 GHz
+     - 1,000 ps
+     - CK of an LPDDR5-8000 buffer DRAM
+     - 1.2
+     - ``signoff/ann_engine_eco.toml``
+   * - 1066 MHz
+     - 937.5 ps (1066.7 MHz)
+     - CK of an LPDDR5X-8533 buffer DRAM
+     - 1.3
+     - ``signoff/ann_engine_1066.toml``
+
+The period of the 1066 MHz grade is set once, as ``clk_period_ps`` in its sign-off configuration. The layout
+flow and sign-off both pass it to the constraints of every mode as ``CLK_PERIOD_PS``, and the ``func``,
+``capture`` and ``mbist`` constraints take it in place of 1,000 ps. ``shift`` keeps its 10 ns tester cycle, and
+``pclk`` (10 ns) and ``tck`` (40 ns) are the same in both grades.
+
+Two things change with the grade. The first is the ``clk`` period in the at-speed modes, so March C- runs at
+1066 MHz and the launch and capture pulses of transition test are 937.5 ps apart. The second is macro power.
+Each macro is taken at one access a cycle, and the energy of an access does not change, so its power scales
+with the frequency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Macro power at one access a cycle (mW)
+     - 1.0 GHz
+     - 1066 MHz
+   * - ``fakeram_256x64``
+     - 2.5
+     - 2.67
+   * - ``fakeram7_256x32``, ``fakeregfile_128x64``
+     - 1.5
+     - 1.6
+   * - All 14 macros, an estimate
+     - 23.0
+     - 24.5
+
+Every other limit of this specification holds in both grades unchanged:
+
+* The port budgets stay in picoseconds, since the wires and registers beyond the ports do not get faster:
+  550 ps for flash, 400 ps for the code port, 500 ps for the query and result streams, 5 ns for APB and 20 ns
+  for the TAP. In the 1066 MHz grade a flash port therefore leaves the block 387.5 ps of the cycle in place of
+  450 ps.
+* The die of 208.170 x 140.400 um, the pin positions and their order, and the layers. The grade's sign-off
+  holds them to release 1.2's routed layout.
+* ``clk`` insertion delay at most 350 ps and skew at most 80 ps.
+* SLVT at most 35% of the cells.
+* Idle power at most 12% of the standard-cell power at full load, both taken at the grade's frequency.
+* Static drop at most 3% on each rail at 1.25 times the greater of sustained search and scan shift power.
+* 16 scan chains with lengths within 2%, shifted at 10 ns.
+* Memory BIST under 6,000 cycles, and the aim of 85% transition test coverage of the ``clk`` logic.
+* The throughput figures, which are counted in cycles: ``neighbor_interval_cycles`` at most 2.0 and
+  ``rerank_interval_cycles`` at most 16. The 7-cycle bound from code arrival to candidate insert is in cycles
+  too.
+* The ``rst_n`` minimum of 8 ``clk`` cycles (interface document, section Integration), which is 7.5 ns at
+  937.5 ps.
+
+The testbench is release 1.2's. It takes the ``clk`` period from the plusarg ``period_ns``, 1.0 when none is
+given, and every run of the 1066 MHz grade passes 0.9375. That covers the sign-off runs, the workload run whose
+activity sets the power, and the gate-level runs.
+
+Timing at 937.5 ps
+------------------
+
+Derived as in section Timing, a 937.5 ps cycle leaves 770 ps for logic and wires with the ``DFFHQNx1`` figures
+(937.5 - 30 - 15, divided by 1.05, less 80 ps), and about 746 ps after the scan swap. That is about 60 ps
+less than at 1.0 GHz.
+
+To see where those 60 ps fall, release 1.2's routed layout was timed at the grade's clock with its own
+parasitics (``make grade-start-timing``, timing only, setup at the slow corner, every mode). ``shift`` has no
+failing endpoint. ``func``, ``capture`` and ``mbist`` each have 664 failing endpoints with a worst slack of
+-60.3 ps, and a total negative slack of -8,534.5 ps in ``func``, -8,533.6 ps in ``capture`` and -8,532.5 ps in
+``mbist``. The failing endpoints of ``func`` are grouped below by unit and path class. Those of ``capture`` and
+``mbist`` are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 14 9 8 34 20
+
+   * - Unit
+     - Class
+     - Endpoints
+     - Worst (ps)
+     - Worst path
+     - Plan
+   * - ``u_scorer``
+     - register to register
+     - 9
+     - -60.3
+     - ``high_entry[96]`` to ``insert_dist[17]``, the insert-distance add
+     - synthesis at 937.5 ps, then sizing and threshold voltage
+   * - ``u_filter``
+     - register to register
+     - 587
+     - -46.8
+     - ``compare_word[1]`` to ``pending_data[1][49]``
+     - as above
+   * - ``u_rerank``
+     - register to register
+     - 43
+     - -45.8
+     - ``difference[33]`` to ``square[79]``, the squaring multiplier
+     - as above
+   * - ``u_candidate_list``
+     - register to register
+     - 20
+     - -42.1
+     - ``u_search_ctrl.select_limit[2]`` to ``choice[47]``
+     - as above
+   * - ``u_fetch``
+     - input to register
+     - 3
+     - -38.9
+     - ``flash_req_ready`` to ``u_request_skid.spare_data[32]``
+     - sizing, port buffer placement, clock arrival
+   * - ``u_fetch``
+     - register to output
+     - 2
+     - -29.3
+     - ``u_request_skid.out_data[14]`` to ``flash_req_data[14]``
+     - as above
+
+Release 1.2's cones were mapped by synthesis for 1,000 ps. For the four register-to-register classes,
+synthesis at 937.5 ps re-maps the cones first, and the synthesized netlist's own worst path and the placed
+timing will show how much of the deficit that takes back. What is left is taken by sizing and by
+threshold-voltage swaps in the repairs after placement and after routing.
+
+The two flash port classes keep their 550 ps budgets, so the shorter cycle comes entirely out of the block's
+side. They rely on sizing, on the port buffer being placed beside its pin, and on the clock arrival of the port
+registers. An arrival can be moved only within the 80 ps skew limit, and only as far as the timing sign-off
+still finds the port registers close to their mean arrival.
+
+No RTL change is planned. One would be made only if the worst-path report of the grade's layout demands it,
+and then inside the 7-cycle bound from code arrival to candidate insert.
+
+Synthesis at 937.5 ps and the repairs of the flow took the four register-to-register classes back without an RTL
+change. The paths that the grade's flow had to add repairs for were others: the BIST observe registers of the
+table SRAMs, which only ``capture`` times, since ``func`` holds their ``active`` register by case analysis. The
+grade's flow therefore repairs setup in every mode at placement, and repairs every mode at both corners on the
+extracted wires after routing (run record of the grade). The signed layout meets setup by +17.6 ps at SS in
+``func``, ``capture`` and ``mbist`` and hold by +9.5 ps at FF.
+
+Threshold voltage and leakage
+-----------------------------
+
+Leakage is about 0.1% of the busy power at TT, and idle power is mostly sequential and clock power. A larger
+SLVT share therefore hardly moves the idle ratio, and the 12% idle budget does not bound it. The 35% cap does.
+To keep SLVT to the paths that need it, a leakage-recovery step after timing closure returns to a higher
+threshold voltage every SLVT cell whose paths keep their slack at that threshold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - 1066 MHz grade, routed and repaired
+     - Before recovery
+     - After recovery
+   * - SLVT share of cells (limit 35%)
+     - 2.60%
+     - 0.23%
+   * - Standard-cell leakage at SS
+     - 286.4 uW
+     - 179.7 uW
+
+Recovery moved 1,625 of 1,778 SLVT cells to LVT and 958 of those on to RVT, each keeping 10 ps of setup slack
+through it in every mode by the flow's timing, and left the clock gates alone, whose delay the tree was balanced
+with. At TT the standard cells of the signed layout leak 16.5 uW, 0.03% of the search power.
 
 Crossings
 =========
@@ -689,8 +875,9 @@ workload for the power and IR checks. The drop of the chip grid and package adds
 interface document, section Integration, says.
 
 Each macro is taken at one access a cycle, 2.5 mW for ``fakeram_256x64`` and 1.5 mW for the other two. The 14
-macros draw 2 x 2.5 + 12 x 1.5 = 23 mW, an estimate. The platform Liberty of these fake macros gives about 2.8 mW
-for each clock pin at 1 GHz, so reading it as well would count every macro about three times. The flow therefore
+macros draw 2 x 2.5 + 12 x 1.5 = 23 mW at 1.0 GHz, an estimate, and section Speed grades gives the 1066 MHz
+figures. The platform Liberty of these fake macros gives about 2.8 mW for each clock pin at 1 GHz, so reading it
+as well would count every macro about three times. The flow therefore
 makes a run-time copy of each macro Liberty without power tables, and each macro counts exactly its stated
 figure. The row of table SRAMs (about 12 mW in 100 x 42 um) is the densest load. The M8 and M9 mesh carries
 1.6 um straps of each rail every 8 um over the whole die, so the table row is covered as densely as any other
@@ -716,10 +903,10 @@ the logic on both sides of the 14 macros testable.
 Production test is launch-off-capture transition test, as described in "Exploring the Basics of AC Scan"
 (section Two Techniques) and in "Delay Testing". The chains are loaded with slow shift at 100 MHz with
 ``scan_en`` high. ``scan_en`` then falls and settles before the first at-speed pulse, so it is never timed at
-speed. Two ``clk`` pulses 1 ns apart launch the transition from the captured state and capture its effect, and
-the chains are unloaded by the next shift. ``test_mode`` stays high throughout, so the reset synchronizers are
-bypassed and the scan observe registers drive the SRAM read data. Paths between ``clk`` and ``pclk`` are
-crossings and are not tested at speed.
+speed. Two ``clk`` pulses one ``clk`` period apart (1 ns, or 937.5 ps in the 1066 MHz grade) launch the
+transition from the captured state and capture its effect, and the chains are unloaded by the next shift.
+``test_mode`` stays high throughout, so the reset synchronizers are bypassed and the scan observe registers drive
+the SRAM read data. Paths between ``clk`` and ``pclk`` are crossings and are not tested at speed.
 
 The project checks scan with a shift simulation through every chain on the final netlist.
 

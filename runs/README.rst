@@ -20,6 +20,11 @@ route_search_grid      final       +2.2       0.0        +9.8      228, absorbed
 eco_copy_whole         ECO         +2.2       0.0        +9.8      n/a                  0      n/a
 eco_reuse_random       ECO         +2.2       0.0        +9.8      n/a                  0      n/a
 eco_reuse_proven       ECO         +2.2       0.0        +9.8      n/a                  0      n/a
+g1066_flow_as_is       final       -45.4      -0.4       +2.4      none                 0      15444 (56%)
+g1066_routed_modes     final       +9.5       0.0        +10.6     none                 0      15444 (56%)
+g1066_no_gate_recov    final       +9.5       0.0        +12.4     none                 0      15444 (56%)
+g1066_place_modes      final       +9.8       0.0        +9.3      none                 0      15444 (56%)
+g1066_released_pins    final       +6.2       0.0        +9.9      none                 0      15465 (56%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
@@ -49,3 +54,10 @@ the session that only times it. The first two failed sign-off's logic checks
 (``crossings`` and ``electrical``, then ``equiv``), so only the third was taken.
 The ECO does not run the placer, so it has no area of that kind. Sign-off gives
 10,366 um2 of standard cells for it, against 10,363 um2 for release 1.1.
+
+The ``g1066_*`` rows give the grade's own timing of every at-speed mode at SS
+(the worst of ``func``, ``capture`` and ``mbist``) and hold at FF, from the
+sessions that time the finished layout one mode and corner at a time, or, for
+the first three, from the post-route stage's summary. Their overflow is that of
+global route, and their DRC the router's count at finish. The placer's area is
+given where the grade's placement came from the copy's own stage.

@@ -19,6 +19,26 @@ ann_engine,setup_slack_ns,0.011522
 ann_engine,synth_cells,58462
 ann_engine,timed_endpoints,132428
 ann_engine,wire_length_um,453252
+ann_engine_1066,bench_busy_end_ns,8871.6
+ann_engine_1066,bench_busy_start_ns,3749.2
+ann_engine_1066,bench_idle_end_ns,17311.3
+ann_engine_1066,bench_idle_start_ns,13711.3
+ann_engine_1066,bench_neighbor_interval_cycles,1.998
+ann_engine_1066,bench_rerank_interval_cycles,15.958
+ann_engine_1066,bench_visited_fraction,0.19
+ann_engine_1066,cell_area_um2,10398
+ann_engine_1066,core_area_um2,27739.9
+ann_engine_1066,die_area_um2,29227.1
+ann_engine_1066,excepted_endpoints,1836
+ann_engine_1066,exceptions,23
+ann_engine_1066,hold_slack_ns,0.009483
+ann_engine_1066,max_delays_ns,1
+ann_engine_1066,period_ns,0.9375
+ann_engine_1066,power_mw,53.9267
+ann_engine_1066,setup_slack_ns,0.017571
+ann_engine_1066,synth_cells,58367
+ann_engine_1066,timed_endpoints,132466
+ann_engine_1066,wire_length_um,450952
 ann_engine_eco,bench_busy_end_ns,9160
 ann_engine_eco,bench_busy_start_ns,3788
 ann_engine_eco,bench_idle_end_ns,17691.3
