@@ -3,7 +3,8 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before design work began, and a second review found
-four more faults. The change of release 1.2 had a review of its own. Each row below is a fault shown with a worked case, the fix now in the specification, and the
+four more faults. The change of release 1.2 had a review of its own, and so had the plan of the 1066 MHz speed
+grade (release 1.3). Each row below is a fault shown with a worked case, the fix now in the specification, and the
 testbench run, sign-off check or project script that covers it. Testbench runs are named as in the testbench.
 
 The first review also recomputed these budgets and found them sound: the outline of about 185 x 123 um, the pins
@@ -226,3 +227,61 @@ These cases were worked and hold:
 * The crossing matches the crossing list. ``request`` and ``ack`` are flops that feed two-flop synchronizers with
   no logic between, and ``apb_rst_n`` enters ``clk`` through a two-flop reset synchronizer whose test-mode
   multiplexer has a static select.
+
+
+Release 1.3 review
+==================
+
+Release 1.3 lays out release 1.2's RTL again with ``clk`` at 937.5 ps (specification, section Speed grades).
+The review worked cases through the grade's plan, its sign-off configuration and the testbench that it runs.
+Rows 21 to 23 are its findings. Row 24 takes up the one mutant of release 1.2 that survives every test, since
+the grade's sign-off is where it is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The testbench runs ``clk`` at 1.0 ns unless told otherwise. The workload run then gives the activity of a
+       1.0 GHz block, so the grade's power, its idle ratio and the IR workload are taken at 1.0 GHz instead of
+       1066.7 MHz, while sign-off's power check expects the workload at the period of the SDC. The gate-level
+       BIST and capture runs pass at 1.0 ns and show nothing of the grade.
+     - medium
+     - Every run of the grade passes its period as the plusarg ``period_ns`` (0.9375). The top-level bench
+       already reads it, and the gate-level benches' shared clock generator reads it too, with 1.0 ns as its
+       default, so the runs of the 1.0 GHz grade are unchanged.
+     - The grade's sign-off ``power`` and ``ir``, the record of ``make check-power``, which names the ``clk``
+       period it ran at, and the gate-level BIST log of ``make check-mbist`` at 0.9375 ns
+   * - 22
+     - The plan took the 12% idle budget as the bound on the SLVT share. Leakage is about 0.1% of the busy
+       power at TT, and idle power is mostly sequential and clock power, so the SLVT share hardly moves the idle
+       ratio and the idle budget does not bound it.
+     - low
+     - The 35% cap is the bound. A leakage-recovery step after closure returns to a higher threshold voltage
+       every SLVT cell whose paths keep their slack.
+     - ``make check-slvt``, with the SLVT share and the leakage before and after recovery (specification,
+       section Speed grades)
+   * - 23
+     - The 36 credits keep full rate up to a DRAM round trip of 69 cycles at the pins. A DRAM answers in
+       nanoseconds, and 69 cycles are 69 ns at 1.0 GHz but 64.7 ns at 937.5 ps. A round trip of 67.5 ns is 68
+       cycles at 1.0 GHz, at full rate, and 72 cycles at 1066 MHz, which gives (72 + 3) / 36 = 2.08 cycles a
+       neighbor.
+     - low
+     - None in the RTL, which the grade keeps. The integration notes give the limit in nanoseconds for each
+       grade.
+     - The figure in the integration notes, section Speed grade 1066 MHz
+   * - 24
+     - The mutant of the result cut that bypasses the sending side's reset synchronizer survives every test.
+       It moves the release of that side by 2 to 3 ``clk`` cycles, in a window that the specification leaves
+       open, so no port shows it. It does change a reset structure, and that is what sign-off's crossings check
+       judges.
+     - low
+     - The mutant is planted as a fault of the grade's sign-off configuration, which must fail ``crossings``.
+     - The grade's sign-off ``faults`` item: on the mutant, ``crossings`` reports an unlisted crossing from
+       ``u_apb_reset_sync.stage2`` (``pclk``) into ``u_cut_tx.request`` (``clk``), and its reset entry for the
+       cut's synchronizer matches nothing

@@ -248,8 +248,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1066 MHz grade is laid out afresh but keeps release 1.2's die, ports, pin shapes, layers and pin order, so the controller's floorplan and integration stay as they are"
 
 # The mutant of the result cut that the bench cannot see: the sending side reset
-# by the APB reset directly, past its reset synchronizer
+# by the APB reset directly, past its reset synchronizer. The build stops at the
+# grade's floorplan, before the chains are stitched, so the listed crossing to
+# scan_out finds no path there; the item judged is the unlisted crossing from
+# the APB reset into clk that the mutant makes.
 [[fault]]
 patch = "tests/faults/cut_sender_reset.patch"
 build = "make grade-fault-def"
-fails = "crossings"
+fails = "crossings:unlisted/func"
