@@ -338,7 +338,8 @@ def check_layers(layout, flow_folder, report):
 
 
 def chain_next(layout, net, by_pin, scan_masters, lockup_master, seen):
-    # The next scan input on this net, through buffers and inverters
+    # The next scan input on this net, through buffers and inverters (repair
+    # also takes clock inverters for data)
     frontier = [net]
     for depth in range(40):
         following = []
@@ -358,7 +359,7 @@ def chain_next(layout, net, by_pin, scan_masters, lockup_master, seen):
                     return ("latch", inst)
             for inst, pin in layout.nets.get(current, []):
                 master = layout.components.get(inst, ("", None))[0]
-                if pin == "A" and re.match(r"(BUF|INV|HB)", master) and inst not in seen:
+                if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and inst not in seen:
                     seen.add(inst)
                     output = by_pin.get((inst, "Y"))
                     if output:
