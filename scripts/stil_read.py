@@ -583,7 +583,7 @@ def trace_chains(instances, scan_in, scan_out):
                         found.append(("flop", pins["QN"], inverted, name))
                     elif re.match(r"(BUF|HB)\w*x", master) and pin == "A":
                         stack.append((pins["Y"], inverted))
-                    elif master.startswith("INV") and pin == "A":
+                    elif master.startswith(("INV", "CKINV")) and pin == "A":
                         stack.append((pins["Y"], inverted ^ 1))
                     elif master.startswith("DLL") and pin == "D":
                         stack.append((pins["Q"], inverted))
