@@ -131,3 +131,16 @@ Not checked
 * Release 1.2's set was not regenerated with the corrected generator. Release 1.1's was not regenerated
   either, and its sha1 should be compared once with ``cf334d8c`` by ``make atpg``.
 * The TT SDF and the ``pclk`` captures below 10 ns were not simulated, as in release 1.2.
+
+On the signed layout
+--------------------
+
+The figures above come from a development layout of the grade. ``make signoff``
+regenerated the set on the signed layout (clean clone of commit ``52d2d6b``):
+``clk`` transition test coverage 89.05% (block 88.80%, ``pclk`` 73.78%),
+stuck-at 95.90%, 2,912 patterns (1 flush, 2,828 ``clk``, 83 ``pclk``), 26.0 ms
+at 100 MHz shift, 6,511 targets, 1,468 aborted, 0 tests not confirmed. The
+zero-delay run compared 128,222 bits, and the timed capture 99,720 bits each at
+zero delay, SS (937 ps) and FF, with no mismatch. Every bit matches at SS down
+to 817 ps; at 807 ps one bit of 71,224 fails (pattern 961, chain 12).
+
