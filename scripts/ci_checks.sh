@@ -11,8 +11,8 @@ rm -f "$results"
 begin=$SECONDS
 
 # Thread budget
-# The grade's flow runs alone on its own 8 threads. After it the early sign-off
-# and the bench steps run side by side, so they share the budget between them.
+# The layout lane (the flow on its own 8 threads, then the early sign-off) and
+# the bench lane run side by side, so they share the budget between them.
 threads=${CI_THREADS:-$(nproc)}
 early_jobs=$(((threads + 1) / 2))
 bench_jobs=$((threads / 2))
@@ -60,6 +60,10 @@ grade_early() {
     partial grade_early "$grade_config" --early "$grade_place_def" --out "$out/signoff_grade_early" -j "$early_jobs"
 }
 
+grade_place() {
+  passed release_layouts && make --no-print-directory grade-place
+}
+
 grade_equiv() {
   passed grade_place && make --no-print-directory grade-equiv
 }
@@ -84,22 +88,27 @@ eco_bench() {
 # Patched copies and the macros' timing views without power tables
 step sources make --no-print-directory eco-src grade-src views
 
-# Grade's layout steps, alone
-step grade_place make --no-print-directory grade-place
-step grade_equiv grade_equiv
-step grade_floorplan grade_floorplan
+# Layout lane. The grade's floorplan takes its pins from release 1.2's routed
+# layout, so release 1.1's layout and the ECO on it are built first, and each
+# must match its recorded sum.
+layout_lane() {
+  step release_layouts make --no-print-directory release-sums
+  step grade_place grade_place
+  step grade_equiv grade_equiv
+  step grade_floorplan grade_floorplan
+  step grade_early grade_early
+}
+layout_lane &
+layout_pid=$!
 
-# Early sign-off beside the benches. It is the longest step, so it starts first.
-step grade_early grade_early &
-early_pid=$!
-
+# Bench lane
 step grade_bench grade_bench
 step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
 step release11_bench release11_bench
 step atpg make --no-print-directory DFT_THREADS="$bench_jobs" atpg-selftest atpg-selftest-bad
 
-wait "$early_pid"
+wait "$layout_pid"
 
 passes=$(grep -c ' pass ' "$results")
 failures=$(awk '$2 == "FAIL" { list = list (list ? " " : "") $1 } END { print list }' "$results")
