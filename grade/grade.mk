@@ -47,10 +47,11 @@ grade-synth: $(GRADE_SRC)/patched
 grade-bench: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) bench
 
-# The grade's flow through placement, and its placed netlist against the RTL
+# The grade's flow through placement, and its placed netlist against the RTL.
+# Its floorplan takes the pins of release 1.2's routed DEF (PIN_DEF).
 GRADE_STAGES = $(GRADE_MAKE) -f Makefile -f $(abspath grade/stages.mk)
 .PHONY: grade-place grade-equiv
-grade-place: $(GRADE_SRC)/patched
+grade-place: $(GRADE_SRC)/patched $(ECO_PNR)/final.def
 	$(GRADE_MAKE) floorplan
 	$(GRADE_STAGES) $(abspath $(GRADE_PNR))/place.odb
 
@@ -59,7 +60,7 @@ grade-equiv: $(GRADE_SRC)/patched
 
 # The grade's layout to GDS, through the copy's stages with the grade's settings
 .PHONY: grade-layout
-grade-layout: $(GRADE_SRC)/patched
+grade-layout: $(GRADE_SRC)/patched $(ECO_PNR)/final.def
 	$(GRADE_MAKE) floorplan
 	$(GRADE_STAGES) grade-final-layout
 	$(GRADE_STAGES) -j 4 grade-final-timing

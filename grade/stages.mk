@@ -65,11 +65,11 @@ $(FINAL)/timing.txt: $(TIMING_SUMMARIES)
 
 # The placement at the slow corner in every mode, on estimated wires, before
 # the repair in every mode
-$(GRADE_PNR)/place_timing/%.summary: private PNR = $(BUILD)/pnr_grade/place_timing/$*
+$(GRADE_PNR)/place_timing/%.summary: private PNR = $(GRADE_PNR)/place_timing/$*
 $(GRADE_PNR)/place_timing/%.summary: $(GRADE_PNR)/place.odb.sum flow/time_mode.tcl
 	export TIMING_MODE=$* TIMING_CORNER=ss SDC_DIR=constraints SPEF= \
-	  TIMING_OUT=$(BUILD)/pnr_grade/place_timing/$* THREADS=2; \
-	  $(call RUN_BACKEND,time_mode,$(BUILD)/pnr_grade/place.odb,$(BUILD)/pnr_grade/place_timing/$*/time_mode.odb) > /dev/null
+	  TIMING_OUT=$(GRADE_PNR)/place_timing/$* THREADS=2; \
+	  $(call RUN_BACKEND,time_mode,$(GRADE_PNR)/place.odb,$(GRADE_PNR)/place_timing/$*/time_mode.odb) > /dev/null
 
 $(GRADE_PNR)/place_timing.txt: $(foreach mode,$(TIMING_MODES),$(GRADE_PNR)/place_timing/$(mode).summary)
 	cat $^ > $@
