@@ -1,0 +1,10 @@
+# Tool commands of the low-power revision's own steps. Included from lp/lp.mk.
+
+# The revision's design after its own floorplan stage, written where its layout's
+# DEF stands: enough for sign-off's logic checks on a fault planted in the sources
+.PHONY: lp-fault-def
+lp-fault-def: $(LP_SRC)/patched
+	$(LP_MAKE) floorplan
+	$(LP_STAGES) $(abspath $(LP_PNR))/floorplan.odb
+	mkdir -p $(LP_FINAL)
+	STAGE_IN=$(LP_PNR)/floorplan.odb STAGE_OUT=$(LP_FINAL)/final.def $(LAYPNR) -exit flow/write_def.tcl
