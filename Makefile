@@ -74,6 +74,7 @@ include tools/eco.mk
 include tools/eco_unit.mk
 # The speed grade; the patched copies that it builds in leave it out
 -include grade/grade.mk
+-include lp/lp.mk
 
 .PHONY: all synth floorplan pdn scan place views place-picture clean check-floorplan ci
 all: place views

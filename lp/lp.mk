@@ -1,0 +1,83 @@
+# Release 1.4: the low-power revision of the 1066 MHz grade. It is built from
+# release 1.3's sources as make makes them: the grade's copy (build/g1066/src)
+# is copied again to build/lp/src, the patches in lp/ and the synthesis and
+# simulation patches in tools/ are applied there, and the copy's own make builds
+# the revision in build/lp/build. The clk period is set once, as clk_period_ps
+# in the revision's sign-off configuration.
+
+LP_CONFIG    := signoff/$(TOP)_1066_lp.toml
+LP_PERIOD_PS := $(shell sed -n 's/^clk_period_ps *= *"\([0-9.]*\)".*/\1/p' $(LP_CONFIG))
+LP_PERIOD_NS  = $(shell python3 -c 'print($(LP_PERIOD_PS) / 1000)')
+LP           := $(BUILD)/lp
+LP_SRC       := $(LP)/src
+LP_BUILD     := $(LP)/build
+LP_PNR       := $(LP_BUILD)/pnr_lp
+LP_FINAL     := $(LP_BUILD)/final
+LP_PATCHES   := $(sort $(wildcard lp/*.patch)) $(sort $(wildcard tools/lp_*.patch))
+LP_SETTINGS  := flow/settings_lp.tcl
+
+# The copy's make with the revision's build folder, period and flow settings
+LP_MAKE = CLK_PERIOD_PS=$(LP_PERIOD_PS) PIN_DEF=$(abspath $(ECO_PNR))/final.def $(MAKE) --no-print-directory -C $(LP_SRC) \
+  BUILD=$(abspath $(LP_BUILD)) SETTINGS=$(LP_SETTINGS) \
+  WORKLOAD_ARGS="+test=workload +period_ns=$(LP_PERIOD_NS)" GATE_PLUSARGS="+period_ns=$(LP_PERIOD_NS)" \
+  POWER_LIMITS=signoff/$(TOP)_1066_lp.limits.toml HANDOFF_REFERENCE_LEF=$(abspath $(RELEASE12_LEF))
+
+$(call stamp,$(LP)/src.stamp,$(LP_PATCHES) $(LP_CONFIG) scripts/signoff_design.py,$(LP_PERIOD_PS))
+
+.PHONY: lp-src lp-synth lp-bench
+lp-src: $(LP_SRC)/patched
+
+$(LP_SRC)/patched: $(LP)/src.stamp $(GRADE_SRC)/patched
+	@test -n "$(LP_PERIOD_PS)" || { echo "no clk_period_ps in $(LP_CONFIG)"; exit 1; }
+	rm -rf $(LP)/src.new && mkdir -p $(LP)
+	cp -a $(GRADE_SRC) $(LP)/src.new && rm -f $(LP)/src.new/patched $(LP)/src.new/design.signoff.json
+	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP)/src.new < $$patch; done
+	python3 scripts/signoff_design.py $(LP)/src.new --as $(LP_SRC) --clock clk=$(LP_PERIOD_NS)
+	# Only files whose content changed are written, and only they get a new date
+	rsync -rlp --delete --checksum $(LP)/src.new/ $(LP_SRC)/ && rm -rf $(LP)/src.new
+	touch $@
+
+lp-synth: $(LP_SRC)/patched
+	$(LP_MAKE) synth
+
+lp-bench: $(LP_SRC)/patched
+	$(LP_MAKE) bench
+
+# The revision's flow through placement, and its placed netlist against the RTL.
+# Its floorplan takes the pins of release 1.2's routed DEF (PIN_DEF).
+LP_STAGES = $(LP_MAKE) -f Makefile -f $(abspath lp/stages.mk)
+.PHONY: lp-place lp-equiv lp-layout
+lp-place: $(LP_SRC)/patched $(ECO_PNR)/final.def
+	$(LP_MAKE) floorplan
+	$(LP_STAGES) $(abspath $(LP_PNR))/place.odb
+
+lp-equiv: $(LP_SRC)/patched
+	$(LP_MAKE) PNR=$(abspath $(LP_PNR)) -o $(abspath $(LP_PNR))/place.odb equiv
+
+lp-layout: $(LP_SRC)/patched $(ECO_PNR)/final.def
+	$(LP_MAKE) floorplan
+	$(LP_STAGES) lp-final-layout
+	$(LP_STAGES) -j 4 lp-final-timing
+
+# The revision's signed layout and the copy's checks on it
+LP_LAYOUT     = $(addprefix $(abspath $(LP_FINAL))/,final.odb final.def final.v final.spef final.gds)
+LP_CHECK_MAKE = $(LP_MAKE) PNR=$(abspath $(LP_FINAL)) $(addprefix -o ,$(LP_LAYOUT))
+LP_OWN_CHECKS = $(filter-out check-floorplan,$(OWN_CHECKS))
+LP_JOBS      ?= 3
+
+.PHONY: lp-check-floorplan lp-own-checks lp-picture lp-handoff
+lp-check-floorplan: $(LP_SRC)/patched
+	python3 scripts/check_floorplan.py --def $(LP_PNR)/place.def
+	python3 scripts/check_floorplan.py --def $(LP_FINAL)/final.def --routed --flow $(LP_SRC)/flow
+
+lp-own-checks: $(LP_SRC)/patched release12-lef
+	status=0; $(MAKE) --no-print-directory lp-check-floorplan || status=1; \
+	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(LP_OWN_CHECKS) || status=1; exit $$status
+
+lp-picture: $(LP_SRC)/patched
+	$(LP_CHECK_MAKE) picture
+
+lp-handoff: $(LP_SRC)/patched release12-lef
+	$(LP_CHECK_MAKE) handoff handoff-check
+
+include tools/lp.mk
