@@ -8,3 +8,10 @@ lp-fault-def: $(LP_SRC)/patched
 	$(LP_STAGES) $(abspath $(LP_PNR))/floorplan.odb
 	mkdir -p $(LP_FINAL)
 	STAGE_IN=$(LP_PNR)/floorplan.odb STAGE_OUT=$(LP_FINAL)/final.def $(LAYPNR) -exit flow/write_def.tcl
+
+# Power of the placement with its gates placed, on estimated wires, with the
+# workload's activity (the copy's power check on the placed netlist)
+.PHONY: lp-place-power
+lp-place-power: $(LP_SRC)/patched
+	$(LP_MAKE) PNR=$(abspath $(LP_PNR)) NETLIST=$(abspath $(LP_PNR))/gates.v POWER_SPEF= \
+	  CHECKS=$(abspath $(LP_PNR))/checks check-power
