@@ -80,4 +80,9 @@ lp-picture: $(LP_SRC)/patched
 lp-handoff: $(LP_SRC)/patched release12-lef
 	$(LP_CHECK_MAKE) handoff handoff-check
 
-include tools/lp.mk
+include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk
+
+# Timing of the placement with its gates placed, every mode at SS and FF
+.PHONY: lp-place-timing
+lp-place-timing: $(LP_SRC)/patched
+	$(LP_STAGES) -j 4 lp-place-timing
