@@ -147,22 +147,31 @@ signoff_if_changed = \
     tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS' || status=1; \
   fi
 
-.PHONY: signoff own-checks release-sums
-release-sums: final $(ECO_PNR)/final.gds
-	@for sum in $(PNR)/final.odb.sum $(ECO_PNR)/final.odb.sum; do \
+# $(1) layout sums: each equals its line in the record
+check_sums = for sum in $(1); do \
 	  recorded=$$(awk -v file=$$sum '$$2 == file { print $$1 }' $(RELEASE_SUMS)); \
 	  current=$$(cut -d' ' -f1 $$sum); \
 	  test "$$recorded" = "$$current" || { echo "$$sum: $$current, recorded $${recorded:-none}"; exit 1; }; \
 	  echo "$$sum: $$current as recorded"; \
 	done
 
-signoff: release-sums views grade-layout eco-src
+.PHONY: signoff own-checks release-sums grade-sum
+release-sums: final $(ECO_PNR)/final.gds
+	@$(call check_sums,$(PNR)/final.odb.sum $(ECO_PNR)/final.odb.sum)
+
+grade-sum: grade-layout
+	@$(call check_sums,$(GRADE_FINAL)/final.odb.sum)
+
+# Release 1.4 with the release bars and its own checks beside it; the earlier
+# releases' sign-offs run again only where an input changed
+signoff: release-sums grade-sum views lp-layout eco-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  { make --no-print-directory grade-own-checks grade-picture > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  { make --no-print-directory lp-own-checks lp-picture > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
-	  signoff run $(GRADE_CONFIG) -j 8 --release --out $(BUILD)/signoff/$(TOP)_1066 2>&1 | tee $(SIGNOFF_LOGS)/release_1_3.log; \
-	  tail -n 1 $(SIGNOFF_LOGS)/release_1_3.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  signoff run $(LP_CONFIG) -j 8 --release --out $(BUILD)/signoff/$(TOP)_1066_lp 2>&1 | tee $(SIGNOFF_LOGS)/release_1_4.log; \
+	  tail -n 1 $(SIGNOFF_LOGS)/release_1_4.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  $(call signoff_if_changed,$(TOP)_1066,--release); \
 	  $(call signoff_if_changed,$(TOP),--record); \
 	  $(call signoff_if_changed,$(TOP)_eco,--release); \
 	  wait; grep -E '^(make|FAIL|pass|fail|[a-z-]+:)' $(SIGNOFF_LOGS)/own_checks.log | tail -n 40; \

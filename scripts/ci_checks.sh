@@ -19,6 +19,8 @@ bench_jobs=$((threads / 2))
 
 grade_config=signoff/ann_engine_1066.toml
 grade_place_def=build/g1066/build/pnr_grade/place.def
+lp_config=signoff/ann_engine_1066_lp.toml
+lp_place_def=build/lp/build/pnr_lp/place.def
 
 # Each step's log, time and result. The report of a failure is written in one
 # piece, so the two lanes do not mix their lines.
@@ -48,10 +50,36 @@ partial() {
   signoff run "$@" && tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-# Release 1.3: release 1.2's sources as the grade runs them
+# Release 1.4: the low-power revision's sources, with coverage and mutants
+lp_bench() {
+  passed sources &&
+    partial lp_bench "$lp_config" --only lock,design,bench,coverage,mutants \
+      --out "$out/signoff_lp_bench" -j "$bench_jobs"
+}
+
+lp_early() {
+  passed lp_place &&
+    partial lp_early "$lp_config" --early "$lp_place_def" --out "$out/signoff_lp_early" -j "$early_jobs"
+}
+
+lp_place() {
+  passed release_layouts && make --no-print-directory lp-place
+}
+
+lp_equiv() {
+  passed lp_place && make --no-print-directory lp-equiv
+}
+
+lp_floorplan() {
+  passed lp_place && python3 scripts/check_floorplan.py --def "$lp_place_def"
+}
+
+# Release 1.3: release 1.2's sources as the grade runs them. Its coverage and
+# mutants stand in its release run; the revision's sources are the grade's
+# with two patches, and CI draws their mutants.
 grade_bench() {
   passed sources &&
-    partial grade_bench "$grade_config" --only lock,design,bench,coverage,mutants \
+    partial grade_bench "$grade_config" --only lock,design,bench \
       --out "$out/signoff_grade_bench" -j "$bench_jobs"
 }
 
@@ -86,22 +114,39 @@ eco_bench() {
 }
 
 # Patched copies and the macros' timing views without power tables
-step sources make --no-print-directory eco-src grade-src views
+step sources make --no-print-directory eco-src grade-src lp-src views
 
 # Layout lane. The grade's floorplan takes its pins from release 1.2's routed
 # layout, so release 1.1's layout and the ECO on it are built first, and each
 # must match its recorded sum.
-layout_lane() {
-  step release_layouts make --no-print-directory release-sums
+# The grade and the revision then place side by side.
+grade_lane() {
   step grade_place grade_place
   step grade_equiv grade_equiv
   step grade_floorplan grade_floorplan
   step grade_early grade_early
 }
+
+lp_lane() {
+  step lp_place lp_place
+  step lp_equiv lp_equiv
+  step lp_floorplan lp_floorplan
+  step lp_early lp_early
+}
+
+layout_lane() {
+  step release_layouts make --no-print-directory release-sums
+  grade_lane &
+  local grade_pid=$!
+  lp_lane
+  wait "$grade_pid"
+}
 layout_lane &
 layout_pid=$!
 
 # Bench lane
+step lp_bench lp_bench
+step lp_unit make --no-print-directory lp-unit lp-unit-unpatched lp-reset-edges lp-reset-edges-mutant
 step grade_bench grade_bench
 step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
