@@ -62,7 +62,7 @@ lp-layout: $(LP_SRC)/patched $(ECO_PNR)/final.def
 # The revision's signed layout and the copy's checks on it
 LP_LAYOUT     = $(addprefix $(abspath $(LP_FINAL))/,final.odb final.def final.v final.spef final.gds)
 LP_CHECK_MAKE = $(LP_MAKE) PNR=$(abspath $(LP_FINAL)) $(addprefix -o ,$(LP_LAYOUT))
-LP_OWN_CHECKS = $(filter-out check-floorplan,$(OWN_CHECKS))
+LP_OWN_CHECKS = $(filter-out check-floorplan clock_report,$(OWN_CHECKS)) lp-clock-report
 LP_JOBS      ?= 3
 
 .PHONY: lp-check-floorplan lp-own-checks lp-picture lp-handoff
@@ -71,8 +71,15 @@ lp-check-floorplan: $(LP_SRC)/patched
 	python3 scripts/check_floorplan.py --def $(LP_FINAL)/final.def --routed --flow $(LP_SRC)/flow
 
 lp-own-checks: $(LP_SRC)/patched release12-lef
-	status=0; $(MAKE) --no-print-directory lp-check-floorplan || status=1; \
-	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(LP_OWN_CHECKS) || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory lp-check-floorplan lp-clock-report || status=1; \
+	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(filter-out lp-clock-report,$(LP_OWN_CHECKS)) || status=1; exit $$status
+
+# The clock report over every sink, gated or not, with the clocks alone. Every
+# mode holds test_mode, and the observe registers' gates take it as their
+# enable, so under any mode's constraints their 640 sinks see no edge.
+.PHONY: lp-clock-report
+lp-clock-report: $(LP_SRC)/patched
+	$(LP_CHECK_MAKE) FUNC_SDC=constraints/tree.sdc $(abspath $(LP_FINAL))/clock_report.log
 
 lp-picture: $(LP_SRC)/patched
 	$(LP_CHECK_MAKE) picture
@@ -80,7 +87,7 @@ lp-picture: $(LP_SRC)/patched
 lp-handoff: $(LP_SRC)/patched release12-lef
 	$(LP_CHECK_MAKE) handoff handoff-check
 
-include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk
+include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk tools/lp_power.mk
 
 # Timing of the placement with its gates placed, every mode at SS and FF
 .PHONY: lp-place-timing

@@ -36,8 +36,12 @@ $(LP_PNR)/modes.odb: $(LP_PNR)/gates.odb.sum flow/repair_modes.tcl flow/scenes.t
 $(LP_PNR)/cts.odb: $(LP_PNR)/modes.odb.sum flow/cts.tcl $(BACKEND_DEPS)
 	$(call RUN_BACKEND,cts,$(LP_PNR)/modes.odb,$@)
 
-$(LP_PNR)/route.odb: $(LP_PNR)/cts.odb.sum flow/route.tcl $(BACKEND_DEPS)
-	$(call RUN_BACKEND,route,$(LP_PNR)/cts.odb,$@)
+# The tree repaired in every mode at SS and FF before routing
+$(LP_PNR)/tree.odb: $(LP_PNR)/cts.odb.sum flow/lp_tree_modes.tcl flow/scenes.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,lp_tree_modes,$(LP_PNR)/cts.odb,$@)
+
+$(LP_PNR)/route.odb: $(LP_PNR)/tree.odb.sum flow/route.tcl $(BACKEND_DEPS)
+	$(call RUN_BACKEND,route,$(LP_PNR)/tree.odb,$@)
 
 $(FINAL)/closed.odb: $(LP_PNR)/route.odb.sum flow/close_routed.tcl flow/scenes.tcl $(BACKEND_DEPS)
 	mkdir -p $(FINAL)
