@@ -2,10 +2,11 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work began, and a second review found
-four more faults. The change of release 1.2 had a review of its own, and so had the plan of the 1066 MHz speed
-grade (release 1.3). Each row below is a fault shown with a worked case, the fix now in the specification, and the
-testbench run, sign-off check or project script that covers it. Testbench runs are named as in the testbench.
+The architecture was reviewed against the requirements before design work began, and a second review found four
+more faults. The change of release 1.2 had a review of its own, and so had the plans of the 1066 MHz speed grade
+(release 1.3) and of its low-power revision (release 1.4). Each row below is a fault shown with a worked case, the
+fix now in the specification, and the testbench run, sign-off check or project script that covers it. Testbench
+runs are named as in the testbench.
 
 The first review also recomputed these budgets and found them sound: the outline of about 185 x 123 um, the pins
 on each edge, the 20-bit and 23-bit distance widths, the intake beat layout, the 6 to 7 cycles from code arrival
@@ -285,3 +286,93 @@ the grade's sign-off is where it is covered.
      - The grade's sign-off ``faults`` item: on the mutant, ``crossings`` reports an unlisted crossing from
        ``u_apb_reset_sync.stage2`` (``pclk``) into ``u_cut_tx.request`` (``clk``), and its reset entry for the
        cut's synchronizer matches nothing
+
+
+Release 1.4 review
+==================
+
+Release 1.4 gates the clocks of the register banks of the 1066 MHz grade (specification, section Low-power
+revision). The review worked cases through the plan, its limits, the RTL of the clock gates, clock control, intake
+and SRAM wrappers, the power and grade records and the clock-gating settings of synthesis. Rows 25 to 29 are its
+findings. Rows 30 and 31 come from an earlier plan for the release, which added spare cells to release 1.3's
+routed layout and masked the three valid outputs with the synchronized reset in metal only. That plan was
+dropped. Row 30 stands as a rule for any later change at a port, and row 31 is fixed in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - With each unit's root gate enabled by the unit's own work and a hold-off of 3 cycles, re-rank finishes
+       its vectors and its clock stops before ``search_ctrl`` pulses ``result_send`` after its 4 quiet cycles.
+       Re-rank never sees the pulse, ``result_done`` never comes and the search hangs until ``rst_n``. The search
+       start into an idle list and the neighbor and ID hand-offs at each round start fail the same way. The
+       shared ``wake`` hides all of it.
+     - high
+     - The units keep their shared ``wake``, and only register banks get gates of their own. Enables for each
+       unit would need each receiver's enable to rise before its sender's pulse.
+     - The locked testbench at 0.9375 ns on the revision's RTL and on its gate-level netlist
+   * - 26
+     - The table SRAMs hang on ``scorer_clk``, and their write controls are scorer registers. While the intake
+       loads the tables the scorer has no work, so an enable of the scorer's own would drop every table write. A
+       BIST run starts only when the engine is idle, so the scorer's, fetch's and filter's clocks would stay off
+       for the whole March C- and the fail bits would never load.
+     - high
+     - As row 25, no enables for each unit. Each bank gate's enable includes every term that loads its
+       registers, reset and BIST included (``u_scorer.write_data`` opens on the intake's table writes).
+     - The locked testbench, and the gate-level MBIST run through the TAP at 0.9375 ns on the revision's final
+       netlist
+   * - 27
+     - ``observe_load`` is the macro access, high nearly every cycle in search, so a gate on that enable would
+       save almost nothing of the 640 observe registers' power. Synthesis gates only the enables that the RTL
+       has, and adding ``test_mode`` in the netlist alone fails sign-off's ``rtl`` check on all 640 registers.
+     - medium
+     - The revision's RTL patch loads the observe register only in test mode (``observe_load && test_mode``).
+     - Equivalence of the synthesized netlist with the patched RTL, the unit bench of the wrapper's test logic
+       (holds in functional mode, loads in test mode, fails on the unpatched logic), the pattern set's coverage
+       of the SRAM outputs, and the power record by bank
+   * - 28
+     - A fifth less cell power misses the goal. 29.4 x 0.8 = 23.5 mW of cells and 24.5 mW of macros make
+       48.0 mW against 46.0 mW. The goal needs 7.9 mW, 27% of the cells' power, because the macros count their
+       stated figures whatever their clocks do.
+     - medium
+     - The aim is a saving of at least 27%, with a budget for each bank measured on release 1.3's routed layout
+       with the workload's activity, and the saving measured on the synthesized netlist before any layout run.
+     - The power record by bank before layout, and sign-off's ``power`` and ``goals`` items on the revision
+   * - 29
+     - The filter's ``pending_*`` and ``pass_store`` (1,408 flops) load on the last term of the
+       merge-and-compare cone, the largest failing class at 937.5 ps. Gated, the enable meets a gate clock 55 to
+       95 ps earlier than the registers' and gains back only one AO32, so it fails after the clock tree, while
+       synthesis, which times with ideal clocks, would gate it.
+     - medium
+     - A gating setup margin of 80 ps in synthesis, and those banks stay ungated unless placed timing shows room.
+     - The clock-gating checks in every mode at both corners, at placement and after routing
+   * - 30
+     - ``rst_n`` falls while the last beat of a result packet is offered with ``result_tready`` high. With the
+       valid masked at the pin by stage 2 of the reset synchronizer, the pin shows ``result_tvalid`` 0 from the
+       second edge, but re-rank's ``port_take`` reads its own valid flop, counts the beat as taken and clears
+       ``result_active`` before ``core_rst_n`` falls. No cut is flagged, and the sink holds 15 beats without
+       ``result_tlast``.
+     - high
+     - A port output may be masked only with a term that the unit's own take logic sees too, or with stage 3,
+       which falls at the edge that resets the valid flops. Stage 3 would shorten the power-up window from four
+       edges to three, which did not justify the change.
+     - None now. A later change at a port gets a reset test in mid-traffic with the last beat offered in the
+       cycle of the reset edge.
+   * - 31
+     - From a power-up state with the reset synchronizer's flops at 1, a valid flop at 1 and the root gate
+       enables at 0, ``flash_req_valid``, ``code_req_valid`` and ``result_tvalid`` clear at the fourth ``clk``
+       edge after ``rst_n`` falls (stage 2 at the second, the gate enable at the third, the gated edge at the
+       fourth). The reset table of the interface document said only that they are low.
+     - medium
+     - The interface document, section Resets, gives the edge and how it is counted, and the ``rst_n`` minimum of
+       8 cycles covers it. Partners share ``rst_n`` at chip level.
+     - The figure in the interface document, worked through the revision's RTL, and the bench of the port
+       edges around ``rst_n`` (``make lp-reset-edges``), which checks the bound from random power-up states on
+       release 1.3's and the revision's RTL. The forced worst start (valid at 1 behind a shut gate) was reached
+       only in a scratch run, not by the bench's random starts.

@@ -13,7 +13,8 @@ SRAM macros is an estimate, because the platform gives their timing at the typic
 a stated figure.
 
 The notes describe the 1.0 GHz grade. The 1066 MHz grade (release 1.3) is the same block with a faster ``clk``,
-and section Speed grade 1066 MHz gives what differs for the chip.
+and section Speed grade 1066 MHz gives what differs for the chip. Its low-power revision (release 1.4) is in
+section Low-power revision.
 
 
 Outline and pins
@@ -105,13 +106,15 @@ source and the result sink should be reset with ``rst_n``. If one of them is not
 and flagged.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles with both clocks running. The ``clk`` domain resets
-synchronously, and the synchronized reset first has to open the root clock gates. Release 1.1 also asked for
-2 ``pclk`` cycles, because it took the result cut in ``pclk``. Release 1.2 records the cut in ``clk`` and sends it
-to the APB bank by a handshake, so any pulse that meets the ``clk`` minimum sets ``RESULT_CUT`` (specification,
-section Result cut). ``presetn`` must stay low for at least 4
-``pclk`` cycles with ``pclk`` running, because the APB bank also resets synchronously behind a two-flop
-synchronizer. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 gives, and ``tap_tms`` must be held high
-while it is released so that the TAP stays in Test-Logic-Reset.
+synchronously, and the synchronized reset first has to open the root clock gates. ``flash_req_valid``,
+``code_req_valid`` and ``result_tvalid`` are 0 from the fourth rising edge of ``clk`` after ``rst_n`` falls, from
+any power-up state, so a partner takes no beat after that edge (Interface, section Resets, gives the count).
+Release 1.1 also asked for 2 ``pclk`` cycles, because it took the result cut in ``pclk``. Release 1.2 records the
+cut in ``clk`` and sends it to the APB bank by a handshake, so any pulse that meets the ``clk`` minimum sets
+``RESULT_CUT`` (specification, section Result cut). ``presetn`` must stay low for at least 4 ``pclk`` cycles with
+``pclk`` running, because the APB bank also resets synchronously behind a two-flop synchronizer. ``trst_n`` resets
+the TAP asynchronously, as IEEE 1149.1 gives, and ``tap_tms`` must be held high while it is released so that the
+TAP stays in Test-Logic-Reset.
 
 At power-up the three resets must be asserted together while the supplies and clocks become stable, held for the
 longest of these times and released in any order. ``presetn`` low from the start keeps a start state that looks
@@ -320,3 +323,14 @@ pins equal those of release 1.2's abstract, the timing models for each mode at S
 and without supplies, the SPEF, the SDF of each corner, and one SDC for each mode with ``clk`` at 937.5 ps in
 func, capture and mbist. The driving cells of these SDC files name no corner's library, so they read at any
 corner. The chip times the grade with its own models and SDC, never with those of the 1.0 GHz grade.
+
+
+Low-power revision
+==================
+
+Release 1.4 is the 1066 MHz grade with the clocks of its register banks gated inside the block (specification,
+section Low-power revision). It has the grade's pins, ``clk`` period and resets, and everything in section Speed
+grade 1066 MHz holds for it. An integrator sees nothing different at the ports: the function, the budgets, the
+reset minimums and the reset behaviour at each port are those of the grade. The goal for its power in sustained
+search at TT is at most 46.0 mW, against 53.9 mW for release 1.3, with the macros unchanged at 24.5 mW. The chip
+times the revision with its own timing models and SDC, never with those of the grade.

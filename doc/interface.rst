@@ -736,6 +736,23 @@ reset. A reset by itself never creates a search, a BIST start or an ``ERROR`` bi
      - Test-Logic-Reset, IDCODE selected, ``tap_tdo`` 0, MBIST_STATUS 0. A BIST run is aborted and the macros
        return to the engine.
 
+``flash_req_valid``, ``code_req_valid`` and ``result_tvalid`` are 0 from the fourth rising edge of ``clk`` after
+``rst_n`` falls, whatever state the block powered up in. Edge 1 is the first rising edge of ``clk`` after ``rst_n``
+falls. A valid that is 0 from edge n is launched as 0 by edge n, so the sink samples 0 at edge n + 1 and at every
+later edge until the reset ends, and edge 4 is the last at which a beat can be taken. The reset synchronizer
+samples ``rst_n`` low at edge 1, and its second stage falls at edge 2 and takes ``port_rst_n`` with it. At edge 3
+the port handshake flops see ``port_rst_n`` low and the root clock gate enables are set. A unit whose clock runs
+clears its valid at edge 3, and in normal operation a valid is 1 only while the units' clocks run. At power-up a
+valid flop can start at 1 behind a shut gate, and its unit's clock then first passes edge 4, which clears it. The
+``rst_n`` minimum of 8 cycles (section Integration) covers this, because it holds ``port_rst_n`` low at edges 3 to
+11 and the root gates open from edge 4 on.
+
+After ``rst_n`` rises, with edge 1 the first rising edge of ``clk`` after the rise, ``flash_rsp_ready`` and
+``code_rsp_ready`` are 0 up to edge 3 and rise at edge 4, where the handshake flops leave reset together with the
+core, so a beat can first be taken at edge 5. ``query_tready`` rises at edge 5 at the earliest, because the intake
+opens only after ``query_tvalid`` has been high at two edges running, and all three readies are 0 from edge 2 after
+``rst_n`` falls.
+
 The first transfer offered after a reset ends is taken normally. After ``rst_n`` the first query beat offered
 while ``query_tready`` is high is a header. After ``presetn`` the first APB access sees the reset values. After
 ``trst_n`` the TAP follows ``tap_tms`` from the first rising edge of ``tck``.

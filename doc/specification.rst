@@ -9,8 +9,9 @@ with PQ distances looked up in on-chip tables, keeps the best candidates in a so
 L2 distance of every node it expands and returns the best 16 of those.
 
 The block is ``ann_engine``, one flat level in ASAP7 at 1.0 GHz with about 64,000 placed cells and 14 SRAM
-macros. A second speed grade runs the same design at 1066 MHz (section Speed grades). Every port, register and
-data format is given in the interface document. This document describes how the engine works and how it is
+macros. A second speed grade runs the same design at 1066 MHz (section Speed grades), and its low-power revision
+gates the clocks of the register banks (section Low-power revision). Every port, register and data format is
+given in the interface document. This document describes how the engine works and how it is
 built. Figures that are not yet measured are marked as estimates, and every
 figure that rests on the SRAM macros is an estimate, because the platform gives their timing and power at the
 typical corner only.
@@ -305,7 +306,8 @@ The wrapper contains three pieces of test logic.
   delays ``bist_check`` and ``bist_expect`` to line up with its read data.
 * A scan observe register is loaded at every access with an XOR fold, to the data width, of the macro inputs
   after the BIST multiplexer. With ``test_mode`` high it drives the read data in place of the macro output, so
-  the read path has a known launch value and the macro input paths are observed in scan.
+  the read path has a known launch value and the macro input paths are observed in scan. In the low-power
+  revision it loads only in test mode and holds in functional mode (section Low-power revision).
 
 The BIST writes solid backgrounds, every bit equal to ``bist_data``. In the 128-word wrapper, BIST addresses
 with bit 7 set are ignored.
@@ -590,6 +592,446 @@ Recovery moved 1,625 of 1,778 SLVT cells to LVT and 958 of those on to RVT, each
 through it in every mode by the flow's timing, and left the clock gates alone, whose delay the tree was balanced
 with. At TT the standard cells of the signed layout leak 16.5 uW, 0.03% of the search power.
 
+
+Low-power revision
+==================
+
+Release 1.4 is the 1066 MHz grade with register clock gating. It runs release 1.3's function cycle for cycle with
+``clk`` at 937.5 ps in the same footprint. Its sign-off configuration (``signoff/ann_engine_1066_lp.toml``) holds
+every limit of the grade and adds a goal of at most 46.0 mW for the power at TT in the workload's search window.
+
+Release 1.3 draws 53.9 mW there. The 14 macros take 24.5 mW of it at their stated figures, which no clock gate
+changes, and the standard cells about 29.4 mW. The cells alone must therefore give up 7.9 mW, so the revision aims
+at a saving of at least 27% of their power. Most of that power goes into registers that hold. The kit has no flop
+with an enable, so a register holds through an inverter and an AO32 multiplexer while its clock pin toggles in
+every cycle that its unit runs. At 1.0 GHz the cells' 28.7 mW were 17.8 mW of sequential power and 7.9 mW of clock
+tree, and the large banks (the query vector, the scorer's ID queue, the candidate list, the re-rank top list) load
+far less often than they hold.
+
+What changes
+------------
+
+* Synthesis turns register enables into clock gates. Each gate is the library's integrated clock gate
+  (``ICGx2_ASAP7_75t_R``) and drives 8 to 32 register bits, which take every edge that passes it and lose their
+  inverter and multiplexer. The gates come from the enables of the RTL, which places no gate beyond the seven
+  root gates.
+* The observe register of each SRAM wrapper loads on a macro access only in test mode (``observe_load &&
+  test_mode``). It serves scan alone, and it used to load at every macro access, which in search is nearly every
+  cycle, so a gate on that enable would hardly ever shut. In functional mode the register now holds.
+* The reset multiplexers are library cells behind a wrapper (``reset_mux``, an ``INVx1`` and an ``AO22x1``), in
+  the four reset synchronizers and for ``core_rst_n``, ``port_rst_n`` and ``bist_rst_n``. Release 1.3's synthesis
+  built the APB reset multiplexer as an ``OA222`` with the consensus term (``presetn`` or the synchronized reset),
+  which keeps ``presetn`` on the functional reset net by structure while ``test_mode`` is 0. Sign-off's crossing
+  check failed it in the grade's fourth layout run, and a layout stage of the grade rebuilt it. As cells, each
+  multiplexer keeps its two terms behind their selects, so the synthesized netlist has to pass the crossing check
+  as it stands, and the revision has no such layout stage.
+
+Synthesis of the revision gives 44,643 cells with 14,300 registers, against 58,367 cells for release 1.3. It puts
+361 gates in front of 10,479 register bits. The 640 observe bits keep their multiplexer behind their 20 gates,
+and no other gated bit keeps one. Another 205 bits in sets smaller than 8 and 227 bits with a late or untimed
+enable get no gate.
+
+What stays
+----------
+
+* Every target of the 1066 MHz grade (section Speed grades), with ``clk`` at 937.5 ps in ``func``, ``capture``
+  and ``mbist``.
+* The footprint. The die of 208.170 x 140.400 um, the pins with their positions, layers and order, and the macro
+  placement are those of release 1.2's routed layout, to which sign-off holds them. The cells that gating frees
+  show as a lower utilization in that outline.
+* The function, cycle for cycle. No register, pipeline stage or cycle of the search changes, and the locked
+  testbench must pass unchanged at 0.9375 ns with the same neighbor and re-rank intervals.
+* The seven root clock gates and the shared ``wake`` (section Clock gating). Units hand pulses and valids to each
+  other in the cycle after a wake term rises, and the intake's table writes and the BIST runs ride on the
+  scorer's, fetch's and filter's clocks, so an enable for each unit would lose them (design review, rows 25
+  and 26).
+
+Gating plan by bank
+-------------------
+
+Each register gate takes its clock from the root gate of its unit, so a gated register sits behind two gates. The
+gates of the synthesized netlist by unit are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Unit
+     - Bits gated
+     - Gates
+     - Bits a gate
+   * - Query intake
+     - 1,313
+     - 42
+     - 31.3
+   * - Fetch and reorder
+     - 1,401
+     - 48
+     - 29.2
+   * - Visited filter
+     - 467
+     - 16
+     - 29.2
+   * - PQ scorer
+     - 2,055
+     - 65
+     - 31.6
+   * - Candidate list
+     - 2,629
+     - 101
+     - 26.0
+   * - Round control
+     - 288
+     - 9
+     - 32.0
+   * - Re-rank
+     - 1,686
+     - 60
+     - 28.1
+   * - SRAM wrappers
+     - 640
+     - 20
+     - 32.0
+   * - Total
+     - 10,479
+     - 361
+     - 29.0
+
+The gated banks follow. A bank is one register of the RTL with all its bits. A gate can serve two small banks that
+load together, so the rows of a unit may count one gate twice, and banks under 128 bits are summed for each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - Unit
+     - Bank
+     - Bits
+     - Gates
+   * - Query intake
+     - ``u_intake.query_vector``
+     - 1,024
+     - 32
+   * -
+     - ``u_intake.beat_data``
+     - 128
+     - 5
+   * -
+     - ``u_intake.table_wr_data``
+     - 128
+     - 4
+   * -
+     - 2 smaller banks
+     - 33
+     - 2
+   * - Fetch and reorder
+     - ``u_fetch.current_row``
+     - 256
+     - 8
+   * -
+     - ``u_fetch.next_row``
+     - 256
+     - 9
+   * -
+     - ``u_fetch.reorder_wdata``
+     - 256
+     - 8
+   * -
+     - ``u_fetch.slot_node``
+     - 256
+     - 8
+   * -
+     - ``u_fetch.vec_data``
+     - 256
+     - 9
+   * -
+     - 10 smaller banks
+     - 121
+     - 9
+   * - Visited filter
+     - ``u_filter.bloom_wdata``
+     - 128
+     - 4
+   * -
+     - 16 smaller banks
+     - 339
+     - 12
+   * - PQ scorer
+     - ``u_scorer.queue_id``
+     - 1,152
+     - 36
+   * -
+     - ``u_scorer.high_entry``
+     - 128
+     - 5
+   * -
+     - ``u_scorer.low_entry``
+     - 128
+     - 4
+   * -
+     - ``u_scorer.u_response.out_data``
+     - 128
+     - 4
+   * -
+     - ``u_scorer.u_response.spare_data``
+     - 128
+     - 4
+   * -
+     - ``u_scorer.write_data``
+     - 128
+     - 4
+   * -
+     - 8 smaller banks
+     - 263
+     - 9
+   * - Candidate list
+     - ``u_candidate_list.entry_id``
+     - 1,536
+     - 96
+   * -
+     - ``u_candidate_list.entry_dist``
+     - 960
+     - 48
+   * -
+     - 5 smaller banks
+     - 133
+     - 5
+   * - Round control
+     - ``u_search_ctrl.picks``
+     - 256
+     - 8
+   * -
+     - ``u_search_ctrl.entry_id_out``
+     - 32
+     - 1
+   * - Re-rank
+     - ``u_rerank.top_list.entry_id``
+     - 512
+     - 32
+   * -
+     - ``u_rerank.top_list.entry_distance``
+     - 368
+     - 16
+   * -
+     - ``u_rerank.row_data``
+     - 256
+     - 8
+   * -
+     - ``u_rerank.square``
+     - 128
+     - 4
+   * -
+     - 10 smaller banks
+     - 422
+     - 16
+   * - SRAM wrappers
+     - 14 smaller banks
+     - 640
+     - 20
+   * - Total
+     -
+     - 10,479
+     - 361
+
+The two tables are generated by ``scripts/gate_plan.py`` from the revision's synthesized netlist, by unit with
+``--by unit`` and by bank without an option. The script follows each register gate's clock output through buffers
+to the registers that it drives and groups them by the source name that each register carries. With
+``--by ungated`` it lists the large banks that have no register gate, with the clock that they take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 24
+
+   * - Unit
+     - Bank
+     - Bits
+     - Clock
+   * - Fetch and reorder
+     - ``u_fetch.u_return_skid.out_data``
+     - 260
+     - ``u_fetch_gate``
+   * -
+     - ``u_fetch.u_return_skid.spare_data``
+     - 260
+     - ``u_fetch_gate``
+   * - Visited filter
+     - ``u_filter.pending_data``
+     - 1,024
+     - ``u_filter_gate``
+   * -
+     - ``u_filter.pass_store``
+     - 256
+     - ``u_filter_gate``
+   * -
+     - ``u_filter.pending_word``
+     - 128
+     - ``u_filter_gate``
+   * -
+     - ``u_filter.written_data``
+     - 128
+     - ``u_filter_gate``
+   * - Event counters
+     - ``u_perf_counters.count``
+     - 192
+     - ``clk``
+   * - Mirrors
+     - ``u_status_rx.data_out``
+     - 200
+     - ``pclk``
+   * -
+     - ``u_status_tx.held_data``
+     - 200
+     - ``clk``
+   * - Smaller banks
+     -
+     - 1,173
+     -
+   * - Total
+     -
+     - 3,821
+     -
+
+The filter's pending entries and pass store (``pending_data``, ``pending_word`` and ``pass_store``, 1,408 bits)
+are left out on purpose, as section Enable timing explains. The mirrors' ``clk`` side, the fetch return skid
+and the event counters got no gate from this synthesis. The power by bank of the synthesized netlist shows what
+each of these banks costs against its budget before any layout run.
+
+The observe registers got their gates only once synthesis timed ``test_mode`` and each wrapper's registered BIST
+select as signals. The functional constraints hold both constant, which leaves the observe enable (an access in
+test mode) untimed, and an untimed enable keeps its multiplexer with no gate. Synthesis of the revision therefore
+times them, with an arrival at the clock edge for ``test_mode`` and the raw resets held high, as capture holds
+them. In ``func`` and ``mbist`` these 20 gates are shut by ``test_mode``, so their registers see no clock there.
+
+Power budget by bank
+--------------------
+
+The budget follows from release 1.3's routed layout, run with the workload and timed at TT instance by instance.
+There the standard cells draw 30.1 mW in the search window, 18.9 mW of it in the registers and their hold logic
+and 8.0 mW in the clock tree. A bank behind a gate keeps about the share of its register power at which the gate
+is open, which we take as the share of ``clk`` edges at which any bit of the bank loads. The observe registers
+count as always shut, because they hold in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 14 14
+
+   * - Bank
+     - Bits
+     - Open (%)
+     - Release 1.3 (mW)
+     - Saving (mW)
+   * - ``u_candidate_list.entry_id``
+     - 1,536
+     - 3.8
+     - 2.00
+     - 1.92
+   * - ``u_intake.query_vector``
+     - 1,024
+     - 0.0
+     - 1.38
+     - 1.38
+   * - ``u_candidate_list.entry_dist``
+     - 960
+     - 3.8
+     - 1.22
+     - 1.17
+   * - Observe registers of the 14 wrappers
+     - 640
+     - 0.0
+     - 0.97
+     - 0.97
+   * - ``u_scorer.queue_id``
+     - 1,152
+     - 37.8
+     - 1.49
+     - 0.93
+   * - ``u_rerank.top_list.entry_id`` and ``entry_distance``
+     - 880
+     - 0.5
+     - 1.11
+     - 1.11
+   * - Fetch rows and slots (``current_row``, ``next_row``, ``slot_node``, ``vec_data``, ``reorder_wdata``)
+     - 1,280
+     - 0.7 to 46.8
+     - 1.76
+     - 1.51
+   * - Fetch return skid (``out_data``, ``spare_data``)
+     - 520
+     - 0.0 and 9.5
+     - 0.71
+     - 0.67
+   * - ``u_rerank.row_data`` and ``u_search_ctrl.picks``
+     - 512
+     - 11.8 and 0.7
+     - 0.72
+     - 0.67
+   * - ``u_status_tx.held_data`` (status mirror, ``clk`` side)
+     - 200
+     - 1.6
+     - 0.26
+     - 0.26
+   * - Other banks of 8 bits and more
+     -
+     -
+     -
+     - 3.59
+   * - Register banks
+     -
+     -
+     -
+     - 14.17
+
+The goal of 46.0 mW leaves 21.5 mW for the cells once the macros have their 24.5 mW, so the cells must give up
+7.9 mW against sign-off's 29.4 mW, or 8.6 mW against the 30.1 mW of this measurement. The register banks alone
+are budgeted at 14.2 mW, which leaves a margin of 5.6 mW on the larger figure. The clock tree below the gates
+saves more on top and is not counted. The banks that the revision's synthesis left without a gate, and the
+saving measured bank by bank on its netlist, are in the run record of release 1.4.
+
+Clock tree plan
+---------------
+
+The tree grows from seven gates to 368, the seven root gates at the root and the 361 register gates below them.
+Each register gate is placed at the middle of its registers before the tree is built. The tree builder then
+balances it as a branch point: the gate's clock pin is a sink of the tree above it, and its registers are the
+sinks of a subtree of their own. At most 32 registers share a gate, about one leaf cluster of the tree, so each
+gated branch is balanced as one group of sinks.
+
+The limits are those of the grade, taken over every sink, gated or not. The insertion delay at the slow corner is
+at most 350 ps and the skew at most 80 ps. The clock report must measure both over every flop and macro clock pin,
+behind a register gate or not, and give the gate count and the levels of the tree.
+
+Enable timing
+-------------
+
+A gate samples its enable at its own clock pin, which lies above its registers' leaf levels. At SS that pin sees
+the edge 55 to 95 ps earlier than the registers do, and synthesis, which times with ideal clocks, does not see the
+difference. Synthesis therefore gives every enable a gating setup margin of 80 ps, so an enable that does not
+settle 80 ps before the ideal edge keeps its multiplexer. What the margin leaves out, up to 15 ps at the latest
+leaf and the gate's own setup time, is for the clock-gating checks of the layout to show. Those checks time setup
+and hold at the enable and the test enable of every gate, in every mode at both corners, after placement and after
+routing.
+
+The filter's pending entries and pass store load on the last term of the merge-and-compare cone. That cone ends in
+the largest failing class found when release 1.2's layout was timed at 937.5 ps (``u_filter``, 587 of 664
+endpoints, worst -46.8 ps, section Timing at 937.5 ps). A gate on those enables would meet a clock up to 95 ps
+early and gain back only one AO32, so they stay ungated unless placed timing shows room, and they are not in the
+budget.
+
+Test enable and enable terms
+----------------------------
+
+Every gate's test enable is ``scan_en``, so every gate is open in shift. In capture each gate follows its
+functional enable, which the pattern set loads as it loads any other register input. Synthesis ties the test
+enable of the gates that it infers to 0, so the revision's floorplan stage connects each of them to ``scan_en`` and
+stops if a gate is left off it.
+
+Each gate's enable includes every term that loads its registers, reset and BIST included. Synthesis builds the
+enable from the whole load condition in the RTL, and the equivalence check of the gated netlist against the RTL
+has to prove it. ``u_scorer.write_data``, for example, loads on the intake's table writes, so its four gates open
+for them while the scorer has no search work. In this netlist no register with a synchronous reset has a gate,
+but the rule holds for any later one.
+
+
 Crossings
 =========
 
@@ -723,7 +1165,8 @@ clock of their unit. ``clock_ctrl`` computes the enables from registers and is n
 
 The enable of every unit is set while either reset is asserted, or when ``wake`` is set. ``wake`` is set when
 ``query_tvalid`` has been seen (registered), the intake is busy, a search runs, a result is being sent, or a
-BIST is pending or running. All units share ``wake`` for now, and finer enables per unit can come later.
+BIST is pending or running. All units share ``wake``. Finer enables per unit would have to raise each receiver's
+enable before its sender's pulse (design review, row 25).
 
 The test enable of every gate is ``scan_en``, so every gate is open during shift. The reset synchronizers,
 ``clock_ctrl`` and the ``clk`` halves of the synchronizers and mirrors are not gated.
