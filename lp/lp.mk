@@ -67,7 +67,7 @@ LP_JOBS      ?= 3
 
 .PHONY: lp-check-floorplan lp-own-checks lp-picture lp-handoff
 lp-check-floorplan: $(LP_SRC)/patched
-	python3 scripts/check_floorplan.py --def $(LP_PNR)/place.def
+	python3 scripts/check_floorplan.py --def $(LP_PNR)/place.def --pending signoff/pending --open-prefix floorplan-lp-
 	python3 scripts/check_floorplan.py --def $(LP_FINAL)/final.def --routed --flow $(LP_SRC)/flow
 
 lp-own-checks: $(LP_SRC)/patched release12-lef

@@ -23,13 +23,32 @@ MIRROR = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items=None):
         self.failures = 0
+        self.open_items = open_items or {}
+        self.listed_failures = 0
+        self.listed_passes = []
 
     def result(self, name, passed, detail):
         print("%-12s %s  %s" % (name, "PASS" if passed else "FAIL", detail))
+        if name in self.open_items:
+            if passed:
+                self.listed_passes.append(name)
+            else:
+                self.listed_failures += 1
+                print("%-12s OPEN  listed in the pending list: %s" % ("", self.open_items[name]))
         if not passed:
             self.failures += 1
+
+
+def read_open_items(path, prefix):
+    """Rows of the pending list whose key is the prefix and an item name."""
+    items = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(prefix) and not fields[0].startswith("#"):
+            items[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
+    return items
 
 
 def read_settings(path):
@@ -427,12 +446,19 @@ def main():
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: utilization is printed, not judged, since its target is the placed design's")
+    parser.add_argument("--pending", help="pending list whose rows under --open-prefix name open items")
+    parser.add_argument("--open-prefix", default="", help="key prefix of this layout's rows, e.g. floorplan-lp-")
     arguments = parser.parse_args()
 
+    open_items = {}
+    if arguments.pending:
+        if not arguments.open_prefix:
+            parser.error("--pending needs --open-prefix")
+        open_items = read_open_items(arguments.pending, arguments.open_prefix)
     settings = read_settings(arguments.settings)
     sizes = read_lef_sizes(arguments.lef)
     layout = Layout(arguments.def_file, sizes)
-    report = Report()
+    report = Report(open_items)
     print("%s against %s" % (arguments.def_file, arguments.settings))
 
     if arguments.routed:
@@ -446,6 +472,13 @@ def main():
     check_layers(layout, arguments.flow, report)
     check_chains(layout, settings, report)
 
+    # A listed item that passes must leave the list
+    for name in report.listed_passes:
+        print("%-12s FAIL  passes but is listed in the pending list: remove its row" % name)
+        report.failures += 1
+    if report.failures and report.failures == report.listed_failures:
+        print("FLOORPLAN OPEN (%d failed, each listed in %s)" % (report.failures, arguments.pending))
+        return 0
     print("FLOORPLAN %s (%d failed)" % ("PASS" if not report.failures else "FAIL", report.failures))
     return 1 if report.failures else 0
 

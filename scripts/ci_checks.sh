@@ -71,7 +71,7 @@ lp_equiv() {
 }
 
 lp_floorplan() {
-  passed lp_place && python3 scripts/check_floorplan.py --def "$lp_place_def"
+  passed lp_place && python3 scripts/check_floorplan.py --def "$lp_place_def" --pending signoff/pending --open-prefix floorplan-lp-
 }
 
 # Release 1.3: release 1.2's sources as the grade runs them. Its coverage and

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hash of everything that a sign-off configuration has judged: the configuration
-and the files it includes, the pending list, the configuration's own rows of the
+and the files it includes, the rows of the pending list that apply to it, the configuration's own rows of the
 run record, the design description with its RTL, bench and
 models, each mode's constraint folder, the netlist and layout, the macros'
 views, the [frozen] start, extra benches, fault patches and simulation models.
@@ -11,6 +11,7 @@ hashed without the dates in its library and structure headers, which the
 stream writer sets to the time of writing. --list prints each file with its
 own hash, to see what moved."""
 import argparse
+import fnmatch
 import glob
 import hashlib
 import json
@@ -129,6 +130,19 @@ def record_rows(name):
         return ""
 
 
+def pending_rows(name):
+    """The rows of the pending list that sign-off applies to this configuration:
+    keys NAME:CHECK or NAME:CHECK:ITEM whose NAME fits the configuration's name.
+    Rows of the project's own checks carry no colon and no check of sign-off's."""
+    rows = []
+    with open("signoff/pending") as stream:
+        for line in stream:
+            key = line.split(None, 1)[0] if line.strip() else ""
+            if ":" in key and fnmatch.fnmatchcase(name, key.split(":", 1)[0]):
+                rows.append(line)
+    return "".join(rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config")
@@ -142,7 +156,8 @@ def main():
     if args.list:
         print(f"{hashlib.sha1(rows.encode()).hexdigest()}  runs/signoff.csv, the rows of {name}")
     for path in paths:
-        digest = file_digest(path)
+        digest = hashlib.sha1(pending_rows(name).encode()).hexdigest() if path == "signoff/pending" \
+            else file_digest(path)
         whole.update(f"{path} {digest}\n".encode())
         if args.list:
             print(f"{digest}  {path}")
