@@ -6,3 +6,8 @@ source [file join [file dirname [info script]] settings_1066.tcl]
 # estimates. Routing took 31.6 ps from func in the first layout run
 # (+39.4 ps placed, +7.8 ps routed), so the repair aims 20 ps above the period.
 set tree_setup_margin 20
+
+# Slew limit of the repair on the routed layout. Sign-off read up to 345.6 ps at
+# SS on nets that the flow's own check had under the library's 320 ps in the
+# second layout run, so the repair aims 60 ps lower.
+set repair_max_slew 260
