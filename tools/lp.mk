@@ -16,6 +16,8 @@ lp-place-power: $(LP_SRC)/patched
 	$(LP_MAKE) PNR=$(abspath $(LP_PNR)) NETLIST=$(abspath $(LP_PNR))/gates.v POWER_SPEF= \
 	  CHECKS=$(abspath $(LP_PNR))/checks check-power
 
-# The router's repair of limits on the routed layout (flow/lp_limits.tcl): no hold
-# repair, setup kept with the grade's margin, the changed nets routed again
-export LIMITS_REPAIR := repair_routed_timing -rounds 2 -skip_hold -setup_margin 5 -extract_args "-ext_model_file [set ::rcx_rules]"
+# The router's repair of limits on the routed layout (flow/lp_limits.tcl), under
+# the clocks alone: no hold repair, and a setup margin far below zero, since no
+# mode's constants or budgets are loaded there and its setup is not judged; the
+# changed nets are routed again
+export LIMITS_REPAIR := repair_routed_timing -rounds 2 -skip_hold -setup_margin -1000 -extract_args "-ext_model_file [set ::rcx_rules]"
