@@ -1,18 +1,20 @@
 # Slew repaired on the routed layout with margin, ahead of the finish stage.
-# Sign-off's extraction gave 58 pins of release 1.4's second layout up to 345.6 ps
-# of slew at SS against the library's 320 ps, where the post-route repair had seen
-# none over it, so this stage repairs every net to a lower limit and routes the
-# changed nets again.
+# Sign-off judges slew on every net, also on nets that a mode's constants hold,
+# such as the wrappers' BIST select and the observe gates' enables, where the
+# flow's timing propagates no edge. In the second layout run it found 58 pins
+# there at up to 345.6 ps at SS against the library's 320 ps. This stage times
+# the layout with the clocks alone, so no net is constant, and repairs every net
+# to a lower limit before routing the changed nets again.
 source $::env(SETTINGS)
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/scenes.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(FAST_LIBS)] {
+# The slow corner alone, where slews are longest
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
@@ -29,17 +31,14 @@ proc tool_setting {name} {
 
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
-read_mode_scenes {ss ff}
-foreach mode $::scene_modes {
-  set_mode $mode
-  set_max_transition $repair_max_slew [current_design]
-}
-set_mode func
+read_constraints [list [file join [file dirname $::env(FUNC_SDC)] tree.sdc]]
+set_propagated_clock [all_clocks]
+set_max_transition $repair_max_slew [current_design]
 
 eval [tool_setting ROUTED_EXTRACT]
-scene_summary "limits before"
+report_check_types -max_slew -violators > [file dirname $::env(STAGE_OUT)]/limits_before.rpt
 
 eval [tool_setting LIMITS_REPAIR]
-scene_summary "limits repaired"
+report_check_types -max_slew -violators > [file dirname $::env(STAGE_OUT)]/limits_after.rpt
 
 write_db $::env(STAGE_OUT)

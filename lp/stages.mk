@@ -48,7 +48,7 @@ $(FINAL)/closed.odb: $(LP_PNR)/route.odb.sum flow/close_routed.tcl flow/scenes.t
 	$(call RUN_BACKEND,close_routed,$(LP_PNR)/route.odb,$@)
 
 # Slew repaired with margin on the routed layout
-$(FINAL)/limits.odb: $(FINAL)/closed.odb.sum flow/lp_limits.tcl flow/scenes.tcl $(BACKEND_DEPS)
+$(FINAL)/limits.odb: $(FINAL)/closed.odb.sum flow/lp_limits.tcl $(BACKEND_DEPS)
 	$(call RUN_BACKEND,lp_limits,$(FINAL)/closed.odb,$@)
 
 $(FINAL)/final.odb: $(FINAL)/limits.odb.sum flow/finish.tcl $(BACKEND_DEPS)

@@ -25,6 +25,9 @@ g1066_routed_modes     final       +9.5       0.0        +10.6     none         
 g1066_no_gate_recov    final       +9.5       0.0        +12.4     none                 0      15444 (56%)
 g1066_place_modes      final       +9.8       0.0        +9.3      none                 0      15444 (56%)
 g1066_released_pins    final       +6.2       0.0        +9.9      none                 0      15465 (56%)
+lp_first               final       -92.9      -3.0       +10.1     none                 0      14645 (53%)
+lp_tree_modes          final       +10.6      0.0        +10.4     none                 0      14645 (53%)
+lp_slew_margin         final       +10.6      0.0        +10.4     none                 0      14645 (53%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
@@ -61,3 +64,8 @@ sessions that time the finished layout one mode and corner at a time, or, for
 the first three, from the post-route stage's summary. Their overflow is that of
 global route, and their DRC the router's count at finish. The placer's area is
 given where the grade's placement came from the copy's own stage.
+
+The ``lp_*`` rows are release 1.4, the low-power revision (``lp_1066.rst``),
+timed as the ``g1066_*`` rows: the worst at-speed mode at SS (``capture`` in
+``lp_first``, where ``func`` had +7.7 ps) and hold at FF, one mode and corner a
+session. Area is the placer's after the clock tree.
