@@ -248,3 +248,36 @@ layout; its placement utilization is that of release 1.1's placement, which the
 ECO kept. The grade's search power is 6.5% above release 1.2's, close to the
 6.7% of the higher clock, since the workload does the same work in fewer
 nanoseconds.
+
+Release run repeated
+--------------------
+
+Release 1.3's ``make signoff`` had ended with exit 2 on the two chain traces
+mended after it, and was not run whole again then. It ran again from a clean
+clone of commit ``da125e2``, release 1.3's last, with an empty build folder and
+the pinned 8 threads. Release 1.1's layout and the ECO matched their sums
+(``9c39c042``, ``78792c41``) and the grade's ``final.odb`` was ``b622d207``
+again, but its sign-off failed at once::
+
+  FAIL  lock         2 of 3 items passed, 0 s
+        fail files: 1 of 13 locked files are missing or changed:
+        signoff/ann_engine_1066_lp.limits.toml
+
+The locked limits had gained the low-power revision's file after the tag, and
+``lock`` compares every locked file. The run was stopped there, the clone was
+fast-forwarded to commit ``115312e``, which adds only that copy, and ``make
+signoff`` ran again on the same build (10:51 to 13:28, beside the revision's
+own runs). It ended with exit 0::
+
+  SIGNOFF PASS ann_engine_1066: 31 passed; not applicable: antenna, rebuilt, levels
+  ann_engine: every input as at its recorded pass (fc9c7f3d...), sign-off not run again
+  ann_engine_eco: every input as at its recorded pass (4c022ded...), sign-off not run again
+
+Every figure of the README's table for the grade came out the same: setup
++17.6 ps at SS, hold +9.5 ps at FF, 53.93 mW, drop 1.46%, 58,367 synthesized
+cells, 450,952 um of wire, insertion 258.5 ps and skew 41.0 ps, SLVT 0.23%,
+MBIST 4,008 cycles, idle 3.60%, search 54.64 mW, chains of 890 to 891 flops,
+2,912 patterns at 89.05% ``clk`` transition coverage (88.80% for the block),
+capture margin 817 ps with one bit failing at 807 ps, and every model read back
+within bound (worst -7.3 ps). The floorplan check and the STIL read-back, which
+had stopped at the clock inverter on chain 6, passed.
