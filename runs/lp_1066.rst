@@ -212,3 +212,41 @@ within 100 ps of failing (func at SS; +16.5 against +17.6 ps worst). The
 revision's flow keeps its extraction and records the offset: its stages judge
 the new gates with about 10 ps in hand, and the gating checks have over 35 ps.
 The scratch session is not part of the repository.
+
+``lp_slew_margin``: sign-off's ``slack``, ``electrical``, ``power`` and ``frozen``
+on the layout of ``lp_tree_modes`` passed but for ``electrical``::
+
+  FAIL  electrical   21 of 25 items passed
+        fail slew/func/SS: 58 pins over; worst _046160_/A1 0.3456 ns (at most 0.32),
+        fanout1072/A 0.3456 ns (at most 0.32)
+
+The 58 pins sit on two nets, each an ``INVx1`` with 17 to 20 loads. The flow's
+timing of that layout read 24.6 ps of slew at one of these pins in func: the
+mode's constants hold those nets, so the flow propagates no edge there, while
+sign-off judges slew on every net whatever the mode holds. Timed with the clocks alone
+(``constraints/tree.sdc``), the flow read 334 ps, as sign-off did. A stage after
+the post-route closure (``flow/lp_limits.tcl``) now times the routed layout at
+SS under the clocks alone and repairs every net to 260 ps with the router's
+routed repair, no hold repair and no setup goal. Its first version read both
+corners' libraries without scenes, so the fast tables answered and it saw no
+net over the limit; with the slow corner alone it found 140 pins over 260 ps,
+resized 7 cells and added 6 buffers, and left none. Timing stayed as it was
+(+10.6 ps at SS, +10.4 ps hold at FF, gating +45.0 / +35.4 ps), and
+``electrical`` and ``slack`` passed on the new layout::
+
+  PASS  electrical   25 of 25 items passed
+  PASS  slack        78 of 78 items passed
+
+The signed layout is this one (``final.odb`` sha1 ``79ddf12a``).
+
+Placement power
+---------------
+
+The copy's power check on a placed netlist (``make lp-place-power``) read 7.8 mW
+in the cells, far under the synthesized and routed figures. The timer caps a
+net's toggle rate at one over its slew, and on a placement without a tree the
+gated clock nets have slews of 1 to 2 ns, so the registers lost most of their
+clock toggles. The placed figure was not used; the synthesized-netlist
+estimate above sets the slew of those nets to a routed tree's, and the routed
+layouts were measured with their parasitics (``lp_first``: 39.2 mW, cells
+14.7 mW).
