@@ -129,7 +129,7 @@ check-floorplan: $(PNR)/place.odb.sum
 # changed since their recorded pass (runs/signoff_inputs.txt). Only SIGNOFF PASS
 # of every run made and a pass of every own check pass the target.
 OWN_CHECKS := check-atpg check-power check-floorplan check-scan check-mbist check-slvt xcheck check-xprop clock_report \
-              atpg-selftest atpg-clock-mix atpg-sim check-capture capture-margin handoff-check
+              atpg-selftest atpg-clock-mix atpg-clock-gate atpg-sim check-capture capture-margin handoff-check
 
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 RELEASE_SUMS   := runs/release_sums.txt

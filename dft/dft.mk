@@ -16,7 +16,8 @@ DFT_LDLIBS   := -lz3 -lpthread
 DFT_CASE     := tests/cases/loc_small
 DFT_RUN       = $(DFT_BIN) $(1) --cells $(DFT_CELLS) --threads $(DFT_THREADS)
 
-.PHONY: atpg atpg-selftest atpg-selftest-bad atpg-clock-mix atpg-cut-chain atpg-sim check-atpg check-atpg-bad
+.PHONY: atpg atpg-selftest atpg-selftest-bad atpg-clock-mix atpg-clock-gate atpg-cut-chain atpg-sim check-atpg \
+        check-atpg-bad
 
 $(DFT_BIN): $(DFT_SOURCES) $(DFT_HEADERS) dft/dft.mk
 	mkdir -p $(DFT)
@@ -110,6 +111,26 @@ atpg-clock-mix: $(DFT_BIN) $(DFT_CELLS)
 	! grep -q ' [1-9][0-9]* not confirmed' $(DFT)/clock_mix/atpg.log
 	test $$(grep -c '^x_gate/Y st[rf] DT ' $(DFT)/clock_mix/faults.txt) = 2
 	@echo "$@: every solver test confirmed, x_gate/Y detected"
+
+# Register clock gate case: enable_gate drives only the gate's ENA. Its faults reach the gated flops through
+# the enable, so the solver must find a test for every one of them that random patterns detect, and the
+# solver alone must detect seven of the eight enable transition faults and prove enable_gate/A stf
+# redundant. The program before the fix called enable_gate/Y str redundant in the solver check.
+DFT_GATE_CASE := tests/cases/loc_clock_gate
+atpg-clock-gate: $(DFT_BIN) $(DFT_CELLS)
+	mkdir -p $(DFT)/clock_gate/random $(DFT)/clock_gate/solver
+	$(call DFT_RUN,generate) --netlist $(DFT_GATE_CASE)/netlist.v --config $(DFT_GATE_CASE)/test.cfg \
+	  --output $(DFT)/clock_gate/random --check-encoding 200 $(DFT_OPTIONS) > $(DFT)/clock_gate/random/atpg.log 2>&1 \
+	  || { cat $(DFT)/clock_gate/random/atpg.log; echo "$@: the run with the solver check failed"; exit 1; }
+	grep 'solver check' $(DFT)/clock_gate/random/atpg.log
+	$(call DFT_RUN,generate) --netlist $(DFT_GATE_CASE)/netlist.v --config $(DFT_GATE_CASE)/test.cfg \
+	  --output $(DFT)/clock_gate/solver --random-batches 0 $(DFT_OPTIONS) > $(DFT)/clock_gate/solver/atpg.log 2>&1 \
+	  || { cat $(DFT)/clock_gate/solver/atpg.log; echo "$@: the solver run failed"; exit 1; }
+	! grep -q ' [1-9][0-9]* not confirmed' $(DFT)/clock_gate/solver/atpg.log
+	grep -E '^(enable_gate/[ABY]|clock_gate/ENA) st[rf] ' $(DFT)/clock_gate/solver/faults.txt
+	test $$(grep -cE '^(enable_gate/[ABY]|clock_gate/ENA) st[rf] DT ' $(DFT)/clock_gate/solver/faults.txt) = 7
+	grep -q '^enable_gate/A stf UT-redundant ' $(DFT)/clock_gate/solver/faults.txt
+	@echo "$@: solver check passed, enable faults detected by solver tests, enable_gate/A stf redundant"
 
 # Seen to fail: the scan input of the first scan flop in the netlist is tied low in a copy, which cuts its
 # chain. The run must stop on the chain check; its coverage shows what the cut costs.

@@ -151,7 +151,7 @@ step grade_bench grade_bench
 step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
 step release11_bench release11_bench
-step atpg make --no-print-directory DFT_THREADS="$bench_jobs" atpg-selftest atpg-selftest-bad
+step atpg make --no-print-directory DFT_THREADS="$bench_jobs" atpg-selftest atpg-selftest-bad atpg-clock-gate
 
 wait "$layout_pid"
 

@@ -195,9 +195,11 @@ FaultList buildFaults(const Design& design, const Simulator& simulator) {
             fanin[gate.output] = domainBit(gate.flop);
         }
     }
+    // A clock gate's enable decides whether the flops behind it load, so it
+    // reaches their domain as a D pin does.
     auto captureData = [&](const Gate& gate, int k) {
-        return k < gate.variableCount &&
-               !isScanPin(design.pinName(gate.instance, design.gateInputPins[gate.firstInput + k]));
+        if (k >= gate.variableCount) return true;
+        return !isScanPin(design.pinName(gate.instance, design.gateInputPins[gate.firstInput + k]));
     };
     for (int index = (int)design.gates.size() - 1; index >= 0; --index) {
         const Gate& gate = design.gates[index];
