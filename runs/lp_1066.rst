@@ -250,3 +250,95 @@ clock toggles. The placed figure was not used; the synthesized-netlist
 estimate above sets the slew of those nets to a routed tree's, and the routed
 layouts were measured with their parasitics (``lp_first``: 39.2 mW, cells
 14.7 mW).
+
+Sign-off
+--------
+
+The development sign-off of the layout ``79ddf12a`` (``--record``, started on
+commit ``a869533``, 1 h 45 min beside the other runs) wrote the revision's rows of
+``runs/signoff.csv``::
+
+  PASS  crossings    22 of 22 items passed
+  PASS  slack        78 of 78 items passed
+  PASS  electrical   25 of 25 items passed
+  PASS  power        5 of 5 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  SIGNOFF PASS ann_engine_1066_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``crossings`` passed on the synthesized netlist as well as the layout's, since
+the reset multiplexers are cells now and no layout stage rebuilds them. The
+planted fault of the grade (the result cut's sender reset past its synchronizer)
+was caught on the revision's floorplan stage as on the grade's.
+
+A second clone of commit ``a869533``, whose build held the clean builds of
+releases 1.1 to 1.3 from release 1.3's repeated release run, built the revision's
+layout from its sources and gave the same ``final.odb`` (``79ddf12a``).
+
+Own checks in the same build: floorplan check open on utilization (50.9%, listed
+in ``signoff/pending``), clock report over every sink (300.8 ps, 62.3 ps), scan
+flush (16 chains of 890 to 891), MBIST through the TAP (4,008 cycles at
+0.9375 ns, all 14 pass), SLVT 0.74%, RTL four-state check, power (search
+39.3 mW, shift 8.1 mW, idle 7.72%), hand-off views (12 models agree with flat
+timing, LEF pins equal to release 1.2's), the pattern set after the generator's
+fix (``atpg_lp.rst``: 2,863 patterns, 85.31% ``clk`` transition coverage, timed
+capture at SS and FF with 0 mismatches). The four-state netlist check could not
+run: its locked bench forces the mirrors' request flops by release 1.3's
+synthesized names (``u_config_tx.request$_DFFE_PP_``), and the revision's
+synthesis names them ``$_SDFFE_PP0P_``, since their reset now comes through the
+reset multiplexer cells, which it reads as a synchronous reset. Ten of the
+twelve flops that the bench forces keep their names. The item is listed in
+``signoff/pending``.
+
+Release 1.3 against release 1.4
+-------------------------------
+
+Sign-off figures unless marked; the flow's figures come from its sessions of one
+mode and corner each.
+
+=================================  ================  ================
+Figure                             Release 1.3       Release 1.4
+=================================  ================  ================
+Power, search window, TT           53.93 mW          39.34 mW
+  sequential                       18.29             6.54
+  clock                            7.85              5.87
+  combinational                    3.14              2.31
+  macros (stated)                  24.64             24.62
+Cells' power                       29.29             14.72 (-50%)
+Idle, share of full load (own)     3.60%             7.72%
+Shift power (own)                  8.2 mW            8.1 mW
+Leakage at TT (flow)               16.5 uW           44.3 uW
+Register clock gates               0 (7 root)        361 (7 root)
+Bits behind register gates         0                 10,479
+Synthesized cells                  58,367            44,629
+Cell area                          10,398 um2        9,547 um2
+Placed utilization (own)           56%               50.9%
+Wire length                        450,952 um        385,397 um
+Clock insertion, every sink        258.5 ps          300.8 ps
+Clock skew, every sink             41.0 ps           62.3 ps
+Setup WNS, func/capture/mbist SS   +17.6 ps          +17.8 ps
+Setup TNS, every mode              0                 0
+Hold WNS, FF                       +9.5 ps           +10.2 ps
+Gating checks, SS / FF (flow)      n/a               +45.0 / +35.4 ps
+SLVT share                         0.23%             0.74%
+Transition coverage, clk           89.05%            85.31%
+Patterns, test time                2,912, 26.0 ms    2,863, 25.6 ms
+Capture margin at SS               817 ps            777 ps
+MBIST cycles                       4,008             4,008
+IR drop                            1.46%             1.00%
+=================================  ================  ================
+
+The cells draw half their former power. The registers' share fell from 18.3 to
+6.5 mW, as the budget expected of the gated banks, and the tree's from 7.9 to
+5.9 mW, since most leaf branches now stop with their gates. The idle share
+rose because full load fell while idle power stayed, and stays under the 12%
+limit. Leakage rose with the repair in every mode after the tree, which left
+more LVT and SLVT cells than the grade's flow; recovery took SLVT from 4.7% to
+0.74%. The transition coverage fell by 3.7 points to just over the aim: random
+patterns reach less, since a gated flop captures only where a pattern opens its
+gate (``atpg_lp.rst``).
+
+Not run: the release run (``make signoff`` from a clean checkout with the
+release bars); power by bank of the routed revision (by group above, by bank on
+the synthesized netlists); release 1.3's pattern set regenerated with the
+fixed generator.
