@@ -342,3 +342,24 @@ Not run: the release run (``make signoff`` from a clean checkout with the
 release bars); power by bank of the routed revision (by group above, by bank on
 the synthesized netlists); release 1.3's pattern set regenerated with the
 fixed generator.
+
+Release bars in a second clone
+------------------------------
+
+A second clone of commit ``d303c93`` (the record rows committed) held copies of
+the clean builds of releases 1.1 to 1.3 from release 1.3's repeated release run
+and built the revision's layout from its sources (``79ddf12a``). Its ``make
+signoff`` was stopped at once, because its copied builds were older than its
+checkout and make began to rebuild release 1.1's tree stage. The revision's
+sign-off with the release bars and its own checks then ran there directly::
+
+  PASS  slack        78 of 78 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS ann_engine_1066_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its own checks gave the same pattern set (2,863 patterns, 85.10% of the block,
+85.31% ``clk``) and ``CAPTURE CHECKS PASS``; every bit matched at 837 ps and 32
+of 71,230 failed at 737 ps in the coarse steps. ``make signoff`` from a clean
+checkout, with its exit status, is still to run.
