@@ -132,7 +132,7 @@ Three small gates are open at every edge of the window
 1.3 mW against a margin of over 5 mW, so layout went ahead.
 
 The placed netlist of the fourth build is equal to the RTL (``make lp-equiv``,
-eqcheck with the synthesis hints, exit 0).
+the equivalence check with the synthesis hints, exit 0).
 
 Layout runs
 -----------
@@ -153,7 +153,7 @@ floorplan, with scan flops), against 56% for the grade.
 The failing paths run from a wrapper's BIST select (``u_test.active``) to its
 observe registers, which only capture times. The tree stage's hold repair in
 the test modes had put two buffers on the select's output ahead of its fanout,
-and its last setup repair then ran under shift's 10 ns clock, which laypnr has
+and its last setup repair then ran under shift's 10 ns clock, which the router has
 loaded after that repair, and resized 8,222 cells for area with 771 ps of slack,
 mostly back to RVT. The routing stage repairs func alone, and the post-route
 repair found nothing to gain on these paths. Power of this layout with the
