@@ -62,7 +62,7 @@ lp-layout: $(LP_SRC)/patched $(ECO_PNR)/final.def
 # The revision's signed layout and the copy's checks on it
 LP_LAYOUT     = $(addprefix $(abspath $(LP_FINAL))/,final.odb final.def final.v final.spef final.gds)
 LP_CHECK_MAKE = $(LP_MAKE) PNR=$(abspath $(LP_FINAL)) $(addprefix -o ,$(LP_LAYOUT))
-LP_OWN_CHECKS = $(filter-out check-floorplan clock_report,$(OWN_CHECKS)) lp-clock-report
+LP_OWN_CHECKS = $(filter-out check-floorplan clock_report check-xprop,$(OWN_CHECKS)) lp-clock-report lp-check-xprop
 LP_JOBS      ?= 3
 
 .PHONY: lp-check-floorplan lp-own-checks lp-picture lp-handoff
@@ -72,7 +72,8 @@ lp-check-floorplan: $(LP_SRC)/patched
 
 lp-own-checks: $(LP_SRC)/patched release12-lef
 	status=0; $(MAKE) --no-print-directory lp-check-floorplan lp-clock-report || status=1; \
-	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(filter-out lp-clock-report,$(LP_OWN_CHECKS)) || status=1; exit $$status
+	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(filter-out lp-clock-report lp-check-xprop,$(LP_OWN_CHECKS)) || status=1; \
+	  $(MAKE) --no-print-directory lp-check-xprop || status=1; exit $$status
 
 # The clock report over every sink, gated or not, with the clocks alone. Every
 # mode holds test_mode, and the observe registers' gates take it as their
@@ -93,3 +94,35 @@ include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk tools/lp_power.mk
 .PHONY: lp-place-timing
 lp-place-timing: $(LP_SRC)/patched
 	$(LP_STAGES) -j 4 lp-place-timing
+
+# The four-state netlist check on the revision. Its bench (release 1.2's, as the
+# lock keeps it) forces the mirrors' request registers by release 1.3's
+# synthesized names, u_config_tx.request$_DFFE_PP_ and u_status_tx.request$_DFFE_PP_.
+# The revision's synthesis tags the same two registers $_SDFFE_PP0P_, since their
+# reset now comes from the reset multiplexer's cells. The check runs the bench
+# unchanged on a copy of the routed netlist in which only the instance names
+# that the bench uses and the netlist lacks are mapped, each to the one register
+# with the same name before the tag (scripts/bench_names.py).
+LP_XPROP_NAMES   = $(abspath $(LP_FINAL))/xprop_names
+LP_XPROP_NETLIST = $(LP_XPROP_NAMES)/$(TOP).v
+.PHONY: lp-check-xprop lp-bench-names-bad
+$(LP_XPROP_NETLIST): $(LP_FINAL)/final.v $(LP_SRC)/patched scripts/bench_names.py
+	mkdir -p $(@D)
+	python3 scripts/bench_names.py --bench $(LP_SRC)/tb/xprop_gate_tb.sv --netlist $< --out $@.new | tee $(@D)/names.log
+	mv $@.new $@
+
+lp-check-xprop: $(LP_SRC)/patched $(LP_XPROP_NETLIST)
+	$(LP_CHECK_MAKE) NETLIST=$(LP_XPROP_NETLIST) check-xprop
+
+# Seen to fail: the bench with one forced name that no register of the netlist
+# has before its tag
+lp-bench-names-bad: $(LP_SRC)/patched
+	mkdir -p $(LP_XPROP_NAMES)/bad
+	sed 's/u_config_tx\.request\$$_DFFE_PP_/u_config_tx.requested$$_DFFE_PP_/g' $(LP_SRC)/tb/xprop_gate_tb.sv > $(LP_XPROP_NAMES)/bad/xprop_gate_tb.sv
+	! cmp -s $(LP_SRC)/tb/xprop_gate_tb.sv $(LP_XPROP_NAMES)/bad/xprop_gate_tb.sv
+	if python3 scripts/bench_names.py --bench $(LP_XPROP_NAMES)/bad/xprop_gate_tb.sv --netlist $(LP_BUILD)/synth/$(TOP).v \
+	    --out $(LP_XPROP_NAMES)/bad/$(TOP).v > $(LP_XPROP_NAMES)/bad/names.log 2>&1; then \
+	  echo "$@: the name map passed a bench name that no register has"; exit 1; \
+	fi
+	grep -F 'bench_names FAULT u_config_tx.requested$$_DFFE_PP_: 0 registers named u_config_tx.requested' $(LP_XPROP_NAMES)/bad/names.log
+	@echo "$@: the name map failed on the unknown name, as it must"

@@ -70,6 +70,10 @@ lp_equiv() {
   passed lp_place && make --no-print-directory lp-equiv
 }
 
+lp_bench_names() {
+  passed lp_place && make --no-print-directory lp-bench-names-bad
+}
+
 lp_floorplan() {
   passed lp_place && python3 scripts/check_floorplan.py --def "$lp_place_def" --pending signoff/pending --open-prefix floorplan-lp-
 }
@@ -131,6 +135,7 @@ lp_lane() {
   step lp_place lp_place
   step lp_equiv lp_equiv
   step lp_floorplan lp_floorplan
+  step lp_bench_names lp_bench_names
   step lp_early lp_early
 }
 
