@@ -283,12 +283,40 @@ flush (16 chains of 890 to 891), MBIST through the TAP (4,008 cycles at
 timing, LEF pins equal to release 1.2's), the pattern set after the generator's
 fix (``atpg_lp.rst``: 2,863 patterns, 85.31% ``clk`` transition coverage, timed
 capture at SS and FF with 0 mismatches). The four-state netlist check could not
-run: its locked bench forces the mirrors' request flops by release 1.3's
+run at first: its locked bench forces the mirrors' request flops by release 1.3's
 synthesized names (``u_config_tx.request$_DFFE_PP_``), and the revision's
-synthesis names them ``$_SDFFE_PP0P_``, since their reset now comes through the
-reset multiplexer cells, which it reads as a synchronous reset. Ten of the
-twelve flops that the bench forces keep their names. The item is listed in
-``signoff/pending``.
+synthesis names them ``$_SDFFE_PP0P_``. Ten of the twelve flops that the bench
+forces keep their names.
+
+Four-state netlist check on the revision
+----------------------------------------
+
+Cause of the new names: the part of a synthesized register's name after the
+``$`` tags the kind that synthesis read in the source, and the tag changed with
+the reset multiplexer's patch alone. Synthesis runs of the revision in a scratch
+folder, one setting left out each time: without clock gating, and without the
+case analysis on ``test_mode`` and the raw resets, both registers were still
+``$_SDFFE_PP0P_``; with the reset multiplexer's patch taken back they were
+``$_DFFE_PP_`` again. Their reset now comes from the wrapper's cells, which
+synthesis reads as a synchronous reset. The register, its cell (``DFFHQNx1``,
+then the scan flop) and its logic are the same kind as in release 1.3; only the
+tag moved. A list of release 1.3's names for synthesis keeps the name before the
+tag but not the tag, and 887 registers of the revision carry other tags than
+release 1.3's, so the names were not forced in synthesis.
+
+The check (``make lp-check-xprop``, run by ``make lp-own-checks``) runs the locked
+bench unchanged on a copy of the routed netlist in which only the instance names
+that the bench uses and the netlist lacks are mapped, each to the one register
+with the same name before the tag (``scripts/bench_names.py``): 12 names in the
+bench, 10 found as they are, 2 mapped
+(``u_config_tx.request$_SDFFE_PP0P_`` and ``u_status_tx.request$_SDFFE_PP0P_``);
+the copy differs from ``final.v`` in those two lines and a comment line. The
+mapping fails on a bench name that no register has (``make lp-bench-names-bad``,
+in CI). On the layout ``79ddf12a``: both mirror starts pass (``XPROP PASS``);
+the configuration request first rises at 46.3 and 56.3 ns, the status request at
+24.9 and 48.3 ns, and the bench reports the same three reset misses at its third
+cycle as release 1.3's netlist from an unknown start (``xprop_netlist.rst``). The
+pending row is gone.
 
 Release 1.3 against release 1.4
 -------------------------------
