@@ -37,3 +37,30 @@ lp-unit-unpatched: $(GRADE_SRC)/patched
 	    echo "failed as it must, $$held readbacks did not hold  $$log"; \
 	  else grep -m 5 -E '^MISS|[Ee]rror' $$log || true; echo "NOT FAILED ON HOLDING  $$log"; status=1; fi; \
 	done; exit $$status
+
+# Mutant 11 of the sign-off draw on the revision's RTL: the macro enable inverted
+# in the observe register's test-mode load of sram_256x32. The locked testbench
+# runs in functional mode only, where the load is off either way. The copy must
+# differ from the revision in that line alone, and the unit bench must fail on
+# test-mode loads of that wrapper, every miss in it, with its own verdict (its
+# stimulus check then misses too). A failed build is no pass.
+LP_UNIT_MUTANT := $(LP)/unit-mutant
+.PHONY: lp-unit-observe-mutant
+lp-unit-observe-mutant: $(LP_SRC)/patched
+	rm -rf $(LP_UNIT_MUTANT) && mkdir -p $(LP_UNIT_MUTANT)/src
+	cp -a $(LP_SRC)/rtl $(LP_SRC)/models $(LP_UNIT_MUTANT)/src/
+	sed -i 's/^\(    \.observe_load (\)macro_ce && test_mode),$$/\1!macro_ce \&\& test_mode),/' \
+	  $(LP_UNIT_MUTANT)/src/rtl/sram_256x32.sv
+	diff $(LP_SRC)/rtl/sram_256x32.sv $(LP_UNIT_MUTANT)/src/rtl/sram_256x32.sv > $(LP_UNIT_MUTANT)/mutant.diff || true
+	cat $(LP_UNIT_MUTANT)/mutant.diff
+	test "$$(grep -c '^[<>]' $(LP_UNIT_MUTANT)/mutant.diff)" = 2
+	grep -q -E '^> +\.observe_load \(!macro_ce && test_mode\),$$' $(LP_UNIT_MUTANT)/mutant.diff
+	$(call lp_unit_run,$(abspath $(LP_UNIT_MUTANT)/src),$(LP_UNIT_MUTANT)/run)
+	@status=0; for log in $(call LP_UNIT_LOGS,$(LP_UNIT_MUTANT)/run); do \
+	  misses=$$(grep -c '^MISS' $$log || true); \
+	  loads=$$(grep -c '^MISS .* sram_256x32: test mode read data .*, observe should hold' $$log || true); \
+	  wrapper=$$(grep -c '^MISS ([0-9. ns]*) sram_256x32: ' $$log || true); \
+	  if $(call lp_unit_verdict,$$log) | grep -q FAIL && [ $$loads -gt 0 ] && [ $$wrapper -eq $$misses ]; then \
+	    echo "failed as it must, $$loads test-mode loads of sram_256x32 missed, $$misses misses all in sram_256x32  $$log"; \
+	  else grep -m 5 -E '^MISS|[Ee]rror' $$log || true; echo "NOT FAILED ON THE TEST-MODE LOAD  $$log"; status=1; fi; \
+	done; exit $$status
