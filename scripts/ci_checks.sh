@@ -151,7 +151,7 @@ layout_pid=$!
 
 # Bench lane
 step lp_bench lp_bench
-step lp_unit make --no-print-directory lp-unit lp-unit-unpatched lp-reset-edges lp-reset-edges-mutant
+step lp_unit make --no-print-directory lp-unit lp-unit-unpatched lp-unit-observe-mutant lp-reset-edges lp-reset-edges-mutant
 step grade_bench grade_bench
 step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
