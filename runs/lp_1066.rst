@@ -366,10 +366,9 @@ more LVT and SLVT cells than the grade's flow; recovery took SLVT from 4.7% to
 patterns reach less, since a gated flop captures only where a pattern opens its
 gate (``atpg_lp.rst``).
 
-Not run: the release run (``make signoff`` from a clean checkout with the
-release bars); power by bank of the routed revision (by group above, by bank on
-the synthesized netlists); release 1.3's pattern set regenerated with the
-fixed generator.
+Not run: power by bank of the routed revision (by group above, by bank on the
+synthesized netlists); release 1.3's pattern set regenerated with the fixed
+generator. The release run is the last section.
 
 Release bars in a second clone
 ------------------------------
@@ -390,4 +389,69 @@ sign-off with the release bars and its own checks then ran there directly::
 Its own checks gave the same pattern set (2,863 patterns, 85.10% of the block,
 85.31% ``clk``) and ``CAPTURE CHECKS PASS``; every bit matched at 837 ps and 32
 of 71,230 failed at 737 ps in the coarse steps. ``make signoff`` from a clean
-checkout, with its exit status, is still to run.
+checkout, with its exit status, was still to run then; the next section has it.
+
+Release run
+-----------
+
+A clean clone of commit ``c021996`` under ``/work`` with an empty build folder
+(a link to a folder of its own under ``/var/cache``) and the pinned 8 threads
+ran ``make release-sums grade-sum views eco-src`` first, which built the layouts
+of releases 1.1, 1.2 and 1.3 in 18 minutes::
+
+  build/pnr/final.odb.sum: 9c39c042235aac9aa63789fd2081db7f757e9c6e as recorded
+  build/eco/build/pnr/final.odb.sum: 78792c41c97ca856ad1593865affd8921d9e564e as recorded
+  build/g1066/build/final/final.odb.sum: b622d207361fcfe9ad1b855e5f4f0f80f07f6ddf as recorded
+
+The clone was then fast-forwarded to commit ``fb480ad`` (the four-state netlist
+check on the name-mapped copy; no input of those layouts changed), and ``make
+signoff`` ran there: make found nothing to do for the three released layouts
+(``Nothing to be done for 'synth'``, ``'floorplan'``, ``'grade-final-layout'``),
+built the revision from its sources to the same ``final.odb`` as development
+(``79ddf12a``; ``final.v``, ``final.def`` and ``final.spef`` byte for byte),
+ran its sign-off with the release bars and its own checks beside it, and
+ended with **exit 0** after 6,109 s (1 h 42 min)::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  crossings    22 of 22 items passed
+  PASS  slack        78 of 78 items passed
+  PASS  power        5 of 5 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS ann_engine_1066_lp: 31 passed; not applicable: antenna, rebuilt, levels
+  ann_engine_1066: every input as at its recorded pass (8a759c344bcb869ad279a1c8de129f3076d97091), sign-off not run again
+  ann_engine: every input as at its recorded pass (fc9c7f3d7a8e9db5d7b3bfa64c2fef8b3e6224b9), sign-off not run again
+  ann_engine_eco: every input as at its recorded pass (4c022ded24ae3725d950cefc3473521b6aa9783a), sign-off not run again
+
+Sign-off's figures equal the development run's: power 39.337 mW, setup
++17.8 ps, hold +10.2 ps, IR drop 1.00% (6.98 mV), 44,629 synthesized cells,
+cell area 9,547 um2, wire 3.854e5 um, neighbor interval 1.998 and re-rank
+interval 15.958 cycles. The revision's input hash at this pass is
+``15296b5d`` (``scripts/signoff_inputs.py``, recorded in
+``signoff_inputs.txt``).
+
+Own checks in the same run, each passed: ``FLOORPLAN OPEN`` on the placed
+layout (utilization, the listed item) and ``FLOORPLAN PASS`` on the routed one;
+clock report over every sink (13,956 registers and 18 macro pins, insertion
+300.8 ps, skew 62.3 ps); scan flush; MBIST through the TAP in 4,008 cycles;
+SLVT 0.74%; power (search 39.32 mW, shift 8.13 mW, idle 7.72% of full load);
+the pattern set (2,863 patterns, 85.31% ``clk``, 85.10% of the block, the same
+classes as the development set, 8 threads against 4), ``CAPTURE CHECKS PASS``
+and every bit down to 777 ps; hand-off read-back of 12 models, the SDC of every
+mode at SS, TT and FF, LEF pins equal to release 1.2's; the four-state netlist
+check with its two mapped names and ``XPROP PASS`` at both mirror starts; the
+layout picture.
+
+The mutant draw left six survivors, four of release 1.3's RTL that
+``tb/README.rst`` explains and two in the revision's patches: mutant 2, the
+reset patch's ``core_stage_rst_n`` stuck at 1, which the bench of the port
+edges kills (``make lp-reset-edges-mutant``), and mutant 11, the macro enable
+inverted in ``u_table_3``'s test-mode observe load. The locked testbench runs
+in functional mode, where that load is off either way. The unit bench of the
+SRAM wrapper kills it: on a copy that differs in that line alone, both
+simulators fail on the wrapper's test-mode loads (590 and 566 misses, all in
+``sram_256x32``; ``make lp-unit-observe-mutant``, in CI). Neither bench counts
+in sign-off's mutant figure.
+
