@@ -455,3 +455,23 @@ simulators fail on the wrapper's test-mode loads (590 and 566 misses, all in
 ``sram_256x32``; ``make lp-unit-observe-mutant``, in CI). Neither bench counts
 in sign-off's mutant figure.
 
+
+Release run of the tagged commit
+--------------------------------
+
+Commit ``61b8b5b`` (tag ``v1.4``) adds to ``fb480ad`` the observe mutant's
+must-fail target, two CI steps and documents, none of them an input of a layout
+or of a sign-off. A fresh clone of it under ``/work``, with an empty build
+folder of its own, ran ``make signoff`` as one command and ended with **exit 0**
+after 7,593 s (2 h 7 min): releases 1.1, 1.2 and 1.3 rebuilt to ``9c39c042``,
+``78792c41`` and ``b622d207``; the revision to ``79ddf12a``; ``SIGNOFF PASS
+ann_engine_1066_lp: 31 passed`` with the release bars (record 22 of 22, goals
+5 of 5, faults 1 of 1); the three earlier sign-offs not run again, every input
+as recorded; the revision's input hash ``15296b5d`` as at the run of
+``fb480ad``. Its figures equal those of that run: power 39.337 mW, setup
++17.8 ps, hold +10.2 ps, 44,629 cells; own checks: ``FLOORPLAN OPEN`` (the
+listed utilization) and ``FLOORPLAN PASS`` routed, insertion 300.8 ps and skew
+62.3 ps, scan 890 to 891, MBIST 4,008 cycles, SLVT 0.74%, search 39.32 mW,
+shift 8.13 mW, idle 7.72%, 2,863 patterns at 85.31% ``clk``, ``CAPTURE CHECKS
+PASS``, every bit to 777 ps, LEF pins equal, 12 models read back, ``XPROP
+PASS`` at both mirror starts with the two mapped names.
