@@ -50,30 +50,30 @@ of edges at which any bit of the bank loads, so it holds for a bank behind a
 single gate. The observe registers count at 0%, since they hold in functional
 mode. The filter's pending entries and pass store stay ungated and count 0.
 
-==================================  =====  ======  ========  ==========  ========
-Bank                                Bits   Open    1.3 (mW)  Budget      Saved in
-                                           (%)               (mW)        synth.
-==================================  =====  ======  ========  ==========  ========
-``u_candidate_list.entry_id``       1536   3.8     2.00      1.92        1.85
-``u_intake.query_vector``           1024   0.0     1.38      1.38        1.32
-``u_candidate_list.entry_dist``     960    3.8     1.22      1.17        1.13
-SRAM observe registers              640    0.0     0.97      0.97        0.79
-``u_scorer.queue_id``               1152   37.8    1.49      0.93        1.37
-``u_rerank.top_list.entry_id``      512    0.5     0.65      0.65        0.62
-``u_rerank.top_list.entry_distance`` 368   0.5     0.46      0.46        0.44
-``u_fetch.u_return_skid.spare_data`` 260   0.0     0.35      0.35        0.00
-``u_rerank.row_data``               256    11.8    0.39      0.34        0.29
-``u_search_ctrl.picks``             256    0.7     0.33      0.33        0.32
-``u_fetch.slot_node``               256    0.7     0.33      0.33        0.32
-``u_fetch.reorder_wdata``           256    9.5     0.36      0.33        0.29
-``u_fetch.u_return_skid.out_data``  260    9.5     0.36      0.32        0.00
-``u_fetch.next_row``                256    5.8     0.34      0.32        0.30
-``u_fetch.vec_data``                256    2.9     0.33      0.32        0.29
-``u_status_tx.held_data``           200    1.6     0.26      0.26        0.00
-``u_fetch.current_row``             256    46.8    0.40      0.21        0.15
-Other banks                                                  3.59        2.33
-Register banks                                               14.17       11.80
-==================================  =====  ======  ========  ==========  ========
+======================================  =====  ======  ========  ==========  ========
+Bank                                    Bits   Open    1.3 (mW)  Budget      Saved in
+                                               (%)               (mW)        synth.
+======================================  =====  ======  ========  ==========  ========
+``u_candidate_list.entry_id``           1536   3.8     2.00      1.92        1.85
+``u_intake.query_vector``               1024   0.0     1.38      1.38        1.32
+``u_candidate_list.entry_dist``         960    3.8     1.22      1.17        1.13
+SRAM observe registers                  640    0.0     0.97      0.97        0.79
+``u_scorer.queue_id``                   1152   37.8    1.49      0.93        1.37
+``u_rerank.top_list.entry_id``          512    0.5     0.65      0.65        0.62
+``u_rerank.top_list.entry_distance``    368    0.5     0.46      0.46        0.44
+``u_fetch.u_return_skid.spare_data``    260    0.0     0.35      0.35        0.00
+``u_rerank.row_data``                   256    11.8    0.39      0.34        0.29
+``u_search_ctrl.picks``                 256    0.7     0.33      0.33        0.32
+``u_fetch.slot_node``                   256    0.7     0.33      0.33        0.32
+``u_fetch.reorder_wdata``               256    9.5     0.36      0.33        0.29
+``u_fetch.u_return_skid.out_data``      260    9.5     0.36      0.32        0.00
+``u_fetch.next_row``                    256    5.8     0.34      0.32        0.30
+``u_fetch.vec_data``                    256    2.9     0.33      0.32        0.29
+``u_status_tx.held_data``               200    1.6     0.26      0.26        0.00
+``u_fetch.current_row``                 256    46.8    0.40      0.21        0.15
+Other banks                                                      3.59        2.33
+Register banks                                                   14.17       11.80
+======================================  =====  ======  ========  ==========  ========
 
 "Other banks" holds the rest of 473 banks of 8 bits and more. The budget leaves out the clock tree below the gates,
 which also stops while a gate is shut. The goal needs 7.9 mW from the cells
