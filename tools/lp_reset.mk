@@ -52,16 +52,10 @@ lp-reset-edges-grade: $(GRADE_SRC)/patched $(TB_DIR)/icg_model.sv
 # must fail on early readies alone, with its own verdict. A failed build is no pass.
 LP_RESET_MUTANT := $(LP)/reset-mutant
 LP_RESET_STUCK  := assign port_func_rst_n = clk_sync_rst_n && 1'b1;
+LP_RESET_MUTANT_SED = "s/^\(  assign port_func_rst_n = clk_sync_rst_n && \)core_stage_rst_n;$$/\11'b1;/"
 
 lp-reset-edges-mutant: $(LP_SRC)/patched $(TB_DIR)/icg_model.sv
-	rm -rf $(LP_RESET_MUTANT) && mkdir -p $(LP_RESET_MUTANT)/src
-	cp -a $(LP_SRC)/rtl $(LP_SRC)/models $(LP_RESET_MUTANT)/src/
-	sed -i "s/^\(  assign port_func_rst_n = clk_sync_rst_n && \)core_stage_rst_n;$$/\11'b1;/" \
-	  $(LP_RESET_MUTANT)/src/rtl/ann_engine.sv
-	diff $(LP_SRC)/rtl/ann_engine.sv $(LP_RESET_MUTANT)/src/rtl/ann_engine.sv > $(LP_RESET_MUTANT)/mutant.diff || true
-	cat $(LP_RESET_MUTANT)/mutant.diff
-	test "$$(grep -c '^[<>]' $(LP_RESET_MUTANT)/mutant.diff)" = 2
-	grep -q -F "$(LP_RESET_STUCK)" $(LP_RESET_MUTANT)/mutant.diff
+	$(call lp_mutant_copy,$(LP_RESET_MUTANT),ann_engine.sv,$(LP_RESET_MUTANT_SED),-F "$(LP_RESET_STUCK)")
 	$(call lp_reset_run,$(abspath $(LP_RESET_MUTANT)/src),$(LP_RESET_MUTANT)/run)
 	@status=0; for log in $(call LP_RESET_LOGS,$(LP_RESET_MUTANT)/run); do \
 	  misses=$$(grep -c '^MISS' $$log || true); \

@@ -6,6 +6,18 @@ LP_UNIT_FILES := rtl/sram_test_logic.sv rtl/sram_256x32.sv rtl/sram_256x64.sv rt
                  models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_128x64.v
 LP_UNIT_LOGS   = $(addprefix $(1)/,sim.log verilator.log)
 
+# A mutant of the revision's RTL for a must-fail run: $(1)/src holds a copy of
+# the revision's rtl and models in which sed expression $(3) has changed
+# rtl/$(2). The copy must differ from the revision in one line alone, and the
+# new line must match grep's arguments $(4). Also used by tools/lp_reset.mk.
+lp_mutant_copy = rm -rf $(1) && mkdir -p $(1)/src && \
+  cp -a $(LP_SRC)/rtl $(LP_SRC)/models $(1)/src/ && \
+  sed -i $(3) $(1)/src/rtl/$(2) && \
+  { diff $(LP_SRC)/rtl/$(2) $(1)/src/rtl/$(2) > $(1)/mutant.diff || true; } && \
+  cat $(1)/mutant.diff && \
+  test "$$(grep -c '^[<>]' $(1)/mutant.diff)" = 2 && \
+  grep -q $(4) $(1)/mutant.diff
+
 # $(1) sources, $(2) folder of the run. Both logs are kept whatever their verdict,
 # and a build that fails leaves a log with no verdict line.
 lp_unit_run = rm -rf $(2) && mkdir -p $(2) && \
@@ -44,17 +56,12 @@ lp-unit-unpatched: $(GRADE_SRC)/patched
 # differ from the revision in that line alone, and the unit bench must fail on
 # test-mode loads of that wrapper, every miss in it, with its own verdict (its
 # stimulus check then misses too). A failed build is no pass.
-LP_UNIT_MUTANT := $(LP)/unit-mutant
+LP_UNIT_MUTANT      := $(LP)/unit-mutant
+LP_UNIT_MUTANT_SED   = 's/^\(    \.observe_load (\)macro_ce && test_mode),$$/\1!macro_ce \&\& test_mode),/'
+LP_UNIT_MUTANT_GREP  = -E '^> +\.observe_load \(!macro_ce && test_mode\),$$'
 .PHONY: lp-unit-observe-mutant
 lp-unit-observe-mutant: $(LP_SRC)/patched
-	rm -rf $(LP_UNIT_MUTANT) && mkdir -p $(LP_UNIT_MUTANT)/src
-	cp -a $(LP_SRC)/rtl $(LP_SRC)/models $(LP_UNIT_MUTANT)/src/
-	sed -i 's/^\(    \.observe_load (\)macro_ce && test_mode),$$/\1!macro_ce \&\& test_mode),/' \
-	  $(LP_UNIT_MUTANT)/src/rtl/sram_256x32.sv
-	diff $(LP_SRC)/rtl/sram_256x32.sv $(LP_UNIT_MUTANT)/src/rtl/sram_256x32.sv > $(LP_UNIT_MUTANT)/mutant.diff || true
-	cat $(LP_UNIT_MUTANT)/mutant.diff
-	test "$$(grep -c '^[<>]' $(LP_UNIT_MUTANT)/mutant.diff)" = 2
-	grep -q -E '^> +\.observe_load \(!macro_ce && test_mode\),$$' $(LP_UNIT_MUTANT)/mutant.diff
+	$(call lp_mutant_copy,$(LP_UNIT_MUTANT),sram_256x32.sv,$(LP_UNIT_MUTANT_SED),$(LP_UNIT_MUTANT_GREP))
 	$(call lp_unit_run,$(abspath $(LP_UNIT_MUTANT)/src),$(LP_UNIT_MUTANT)/run)
 	@status=0; for log in $(call LP_UNIT_LOGS,$(LP_UNIT_MUTANT)/run); do \
 	  misses=$$(grep -c '^MISS' $$log || true); \
