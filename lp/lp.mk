@@ -13,7 +13,7 @@ LP_SRC       := $(LP)/src
 LP_BUILD     := $(LP)/build
 LP_PNR       := $(LP_BUILD)/pnr_lp
 LP_FINAL     := $(LP_BUILD)/final
-LP_PATCHES   := $(sort $(wildcard lp/*.patch)) $(sort $(wildcard tools/lp_*.patch))
+LP_PATCHES   := $(sort $(wildcard lp/*.patch)) $(sort $(wildcard repair/*.patch)) $(sort $(wildcard tools/lp_*.patch))
 LP_SETTINGS  := flow/settings_lp.tcl
 
 # The copy's make with the revision's build folder, period and flow settings

@@ -196,12 +196,12 @@ reason = "four-phase BIST start command from the TAP's Update-DR"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done*", "u_mbist.running*"]
-reason = "BIST done and running are levels, synchronized into tck"
+reason = "BIST done and running-or-queued are levels, synchronized into tck"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail*"]
-reason = "the fail bits are held once done is set, and the TAP reads them only while its synchronized done is high"
+reason = "the fail bits change only when a run starts, after done has fallen, and when it ends, at the edge at which done rises, so they are steady before the synchronized done follows; the TAP reads them only while its synchronized done is high and no start of its own is crossing, which covers the cycles in which done falls"
 
 # Scan
 [[inserted]]
@@ -231,8 +231,8 @@ reason = "the flash request word carries the node ID in bits 31:0 and the slot i
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are whole 32-bit words with at most 16 defined bits, so the byte offset and the upper write data are not decoded"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers have at most 16 defined bits, so the upper write data are not decoded"
 
 # Power
 [power]
