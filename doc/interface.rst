@@ -14,7 +14,8 @@ fixed at RTL freeze and can be read in ``PARAMS``.
 Ports
 =====
 
-Every valid/ready pair transfers when both are high at a rising edge of ``clk``. Every output comes from a flop,
+Every valid/ready pair transfers when both are high at a rising edge of ``clk``. ``flash_req_valid`` and
+``code_req_valid``, once high, stay high with their data steady until taken. Every output comes from a flop,
 and no input reaches an output through logic alone.
 
 Budgets are the input and output delays outside the block, counted from the mean clock arrival at the port
@@ -396,7 +397,8 @@ T[s][c] is a 16-bit unsigned distance for subspace s (0 to 15) and centroid c (0
 carries ``T[0..7][0]`` and beat 265 carries ``T[8..15][0]``.
 
 A packet whose ``query_tlast`` comes before beat 520, or is missing on beat 520, is dropped up to and including
-its ``query_tlast`` and ``ERROR.QUERY_FRAMING`` is set. It starts no search. A good packet starts a search at its
+its ``query_tlast`` and ``ERROR.QUERY_FRAMING`` is set. It starts no search. A packet without ``query_tlast`` on
+beat 520 sets ``QUERY_FRAMING`` at that beat. A good packet starts a search at its
 last beat if the engine is enabled, and a good packet while the engine is disabled is accepted and starts
 nothing.
 
@@ -438,8 +440,9 @@ the longest is 13.
 
 A beat for a slot that has no request outstanding is accepted, dropped and flagged (``FLASH_UNEXPECTED``). A
 record longer than 13 beats, or whose ``flash_rsp_last`` disagrees with n, is flagged (``FLASH_FORMAT``). The
-engine takes ``flash_rsp_last`` as the end of the record and uses min(n, 8 x neighbor beats received)
-neighbors.
+engine takes ``flash_rsp_last`` as the end of the record and uses min(n, 8 x neighbor beats received, 64)
+neighbors. A record shorter than 5 beats is flagged (``FLASH_FORMAT``), and the re-rank distance of its node is
+undefined.
 
 Code port
 ---------
@@ -465,9 +468,10 @@ APB registers
 =============
 
 Addresses are byte addresses of 32-bit registers. ``apb_pready`` is 1 in every access phase, so there are no wait
-states. An access to any other address, unaligned ones included, completes with ``apb_pslverr`` 1 and
-``apb_prdata`` 0 and changes nothing. Writes to read-only registers are ignored without an error. Bits not listed
-read 0 and ignore writes.
+states. An access that is under way while the bank is still in reset, up to two ``pclk`` cycles after
+``presetn`` rises, completes with wait states once the bank has left reset. An access to any other address,
+unaligned ones included, completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and changes nothing. Writes to
+read-only registers are ignored without an error. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -521,17 +525,17 @@ read 0 and ignore writes.
    * - 0x024
      - ``ROUNDS``
      - RO
-     - 31:0 rounds run
+     - 31:0 rounds run. A round that selects nothing ends the search and is not counted.
      - 0
    * - 0x028
      - ``NEIGHBORS_TESTED``
      - RO
-     - 31:0 IDs tested in the filter
+     - 31:0 IDs tested in the filter, the entry node included
      - 0
    * - 0x02C
      - ``NEIGHBORS_SCORED``
      - RO
-     - 31:0 nodes scored
+     - 31:0 nodes scored, the entry node included
      - 0
    * - 0x030
      - ``NODES_RERANKED``
@@ -541,7 +545,8 @@ read 0 and ignore writes.
    * - 0x034
      - ``BUSY_CYCLES``
      - RO
-     - 31:0 ``clk`` cycles with a search running
+     - 31:0 for each search, the ``clk`` edges after the one that takes the last query beat and before the one
+       that takes the last result beat
      - 0
 
 ``BEAM_WIDTH``, ``LIST_SIZE`` and ``MAX_ROUNDS`` read back what was written. The core clamps them when it samples
@@ -550,7 +555,8 @@ them at search start: W to 1 to 8, L to 16 to ``CAND_DEPTH``, and a ``MAX_ROUNDS
 ``STATUS.BUSY`` is set while a search runs. ``ENABLED`` is the enable as the core sees it after its synchronizer.
 ``CONFIG_SYNCED`` is set once the configuration mirror has delivered to the core since the last reset of either
 domain. ``STATUS`` and the counters are copies carried from the core by the status mirror, so they lag the core
-by up to about 1 us. The counters are 32-bit, wrap around and are reset by ``rst_n`` only.
+by up to about 1 us. The counters are 32-bit, wrap around and are reset by ``rst_n`` only. While ``rst_n`` is low
+the bank keeps the last status and counters it received.
 
 An ``ERROR`` bit is set when its event is seen and cleared by writing 1 to it. If an event is seen in the same
 ``pclk`` cycle as a write of 1 to its bit, the bit stays set. ``RESULT_CUT`` is set when ``rst_n`` is asserted
@@ -561,6 +567,8 @@ ended. A read in an earlier cycle can still show it clear. A packet whose last b
 one that starts in the two cycles before the core reset can be reported though no beat left the port. A cut is
 reported when ``rst_n`` falls at least 40 ns after ``presetn`` rises, and may be lost when it falls earlier,
 because the bank's reset also clears the report on its way. The specification, section Result cut, gives every case.
+
+An event that the status mirror has not yet taken when ``rst_n`` falls is lost.
 
 
 TAP
@@ -631,7 +639,8 @@ The fail bits are, from bit 0 up, the macros of ``u_table_0`` to ``u_table_7``, 
 The IDCODE value reads as ``0x10A4_E001`` until the manufacturer field is set.
 
 A BIST run goes as follows. Load MBIST_CTRL, shift in 1 and pass Update-DR. Load MBIST_STATUS and read it until
-done is 1. The macros passed if the fail bits are all 0. A start while an earlier start is still crossing into
+done is 1. The macros passed if the fail bits are all 0. A start arrives in ``clk`` two or three ``clk`` cycles
+after the rising edge of ``tck`` that leaves Update-DR. A start while an earlier start is still crossing into
 ``clk`` is dropped. A run takes about 2,600 ``clk`` cycles, and the whole sequence including the TAP start and
 readout took 3,760 in the gate-level run on the final netlist.
 
@@ -726,12 +735,13 @@ reset. A reset by itself never creates a search, a BIST start or an ``ERROR`` bi
    * - APB
      - Registers kept. ``STATUS.BUSY`` clears and the counters read 0 once the status mirror has delivered,
        and the core follows ``CTRL.ENABLE`` again.
-     - ``apb_pready`` and ``apb_prdata`` are 0 while in reset. Registers return to their reset values.
+     - ``apb_pready`` and ``apb_prdata`` are 0 from the third rising edge of ``pclk`` after ``presetn`` falls.
+       Registers return to their reset values.
        ``STATUS`` and the counters read 0 until the first delivery, then show the core's values.
      - ``STATUS.BIST_RUNNING`` clears.
    * - TAP
-     - A BIST run is aborted and MBIST_STATUS reads 0. A start still crossing is lost, and the TAP must start
-       the BIST again.
+     - A BIST run is aborted and MBIST_STATUS reads 0. A start still crossing or waiting for the engine is lost,
+       and the TAP must start the BIST again.
      - No effect
      - Test-Logic-Reset, IDCODE selected, ``tap_tdo`` 0, MBIST_STATUS 0. A BIST run is aborted and the macros
        return to the engine.
@@ -749,7 +759,8 @@ valid flop can start at 1 behind a shut gate, and its unit's clock then first pa
 
 After ``rst_n`` rises, with edge 1 the first rising edge of ``clk`` after the rise, ``flash_rsp_ready`` and
 ``code_rsp_ready`` are 0 up to edge 3 and rise at edge 4, where the handshake flops leave reset together with the
-core, so a beat can first be taken at edge 5. ``query_tready`` rises at edge 5 at the earliest, because the intake
+core, so a beat can first be taken at edge 5. If nothing is offered, they fall again at edge 7, when the clocks
+stop. ``query_tready`` rises at edge 5 at the earliest, because the intake
 opens only after ``query_tvalid`` has been high at two edges running, and all three readies are 0 from edge 2 after
 ``rst_n`` falls.
 

@@ -40,7 +40,8 @@ not by flash or DRAM latency, so the testbench can compare each result exactly w
 #. The next round selects only after every record of the round has had all its neighbors tested and every
    scored neighbor has been inserted.
 #. The search ends when a round selects nothing or after ``max_rounds`` rounds. When re-rank has finished every
-   vector, the 16-beat result packet is sent, best first. The engine is idle again once the last result beat
+   vector and every code request of the search has been answered, the 16-beat result packet is sent, best
+   first. The engine is idle again once the last result beat
    has been accepted.
 
 Ties are deterministic. An insert whose distance equals existing entries goes after them, an insert that would
@@ -156,8 +157,9 @@ SRAM outputs are registered before any arithmetic.
 The sustained rates are one neighbor scored every 2 cycles and one vector re-ranked every 16. They follow from
 these units as below.
 
-* The scorer needs 2 cycles a neighbor, so it sets the neighbor rate. The filter tests one ID a cycle, so it
-  keeps the scorer busy as long as at most half the neighbors of a record are already visited.
+* The scorer needs 2 cycles a neighbor, so it sets the neighbor rate. The filter tests at most one ID a cycle
+  and pauses while a write-back buffer is nearly full. It keeps the scorer busy while up to about 30% of a
+  record's neighbors are visited.
 * The code request loop is the DRAM round trip plus 3 cycles of registers. At 2 cycles a neighbor, 36 credits
   cover 72 cycles, which is more than a 64-cycle round trip at the pins plus the 3 cycles (67 cycles). With 32
   credits the same round trip would give 67 / 32 = 2.09 cycles a neighbor.
@@ -1066,7 +1068,7 @@ reset of the sender alone flips the toggle.
      - Configuration mirror. The APB side loads a held copy and raises the request, the core captures on the
        synchronized rising edge and raises the acknowledge, then both fall in turn, and the cycle repeats.
        The core samples its copy at search start.
-   * - Status, error event counts, counters
+   * - Status, error pending bits, counters
      - ``clk``, ``pclk``
      - Status mirror, run the same way from a snapshot that the core holds
    * - Result cut
@@ -1084,8 +1086,9 @@ reset of the sender alone flips the toggle.
      - ``done`` through a two-flop synchronizer. The 14 fail bits are held once ``done`` is set, and ``done``
        qualifies them.
 
-Every error type has a 2-bit wrapping event count in the core, carried by the status mirror. The APB side sets
-the sticky bit of ``ERROR`` when the mirrored count changes. ``RESULT_CUT`` has a crossing of its own, described below.
+Every error type has a pending bit in the core, set by its event and cleared when the status mirror takes a
+snapshot. The APB side sets the sticky bit of ``ERROR`` when a delivered snapshot carries it. ``RESULT_CUT`` has
+a crossing of its own, described below.
 
 One round of a mirror takes two synchronizer delays in each domain, about 80 ns, so a configuration write
 reaches the core and a counter reaches the APB bank within two rounds, well under 1 us.
@@ -1471,7 +1474,9 @@ Throughput
 
 The ``workload`` testbench run prints both as ``FIGURE`` lines. ``neighbor_interval_cycles`` is the mean number of
 cycles between accepted code responses, from the first scored neighbor of a round to its last, over the rounds
-in which at most half the neighbors are visited. The run prints the visited fraction with it.
+in which at most half the neighbors are visited. The run prints the visited fraction with it. The workload's
+visited fraction is about 0.19. The interval stays at most 2.0 while up to about 30% of a round's neighbors
+are visited, and is about 2.05 with half of them visited.
 ``rerank_interval_cycles`` is the mean number of cycles between re-ranked vectors while at least two completed
 records wait. The DRAM model of the workload run answers with a 64-cycle round trip at the pins. The same run
 gives the switching activity for the power check.
