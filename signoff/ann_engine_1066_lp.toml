@@ -2,7 +2,7 @@
 # grade: release 1.3's function with register clock gating, laid out afresh with
 # clk at 937.5 ps in release 1.2's footprint. The limits are the revision's
 # locked file: the grade's, and the power goal.
-include = ["signoff/ann_engine_1066_lp.limits.toml", "signoff/ann_engine.sources.toml"]
+include = ["signoff/ann_engine_1066_lp.limits.toml", "signoff/ann_engine_1066_lp.sources.toml"]
 design = "build/lp/src/design.signoff.json"
 
 # The revision's clk period in ps, set here only: every mode's constraints read it

@@ -38,13 +38,14 @@ def centred(length, pitch):
 
 
 def bump_centres(die):
-    # VDD and VSS rows alternate 25 um apart, so each rail has bumps at a 50 um pitch both ways.
+    # Both rails share one array at the bump pitch, VDD and VSS in a checkerboard.
     # The M9 mesh is much finer than the bumps, so every footprint covers straps of its rail.
-    columns = centred(die[0], PITCH)
-    rows = centred(die[1], PITCH / 2)
+    sites = [(column, row, (column_index + row_index) % 2)
+             for row_index, row in enumerate(centred(die[1], PITCH))
+             for column_index, column in enumerate(centred(die[0], PITCH))]
     return {
-        "VDD": [(x, y) for y in rows[0::2] for x in columns],
-        "VSS": [(x, y) for y in rows[1::2] for x in columns],
+        "VDD": [(x, y) for x, y, parity in sites if parity == 0],
+        "VSS": [(x, y) for x, y, parity in sites if parity == 1],
     }
 
 
@@ -65,7 +66,7 @@ def footprint_points(centre, straps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="placed or routed DEF with the M9 straps")
-    parser.add_argument("--out", default="signoff/ann_engine.sources.toml")
+    parser.add_argument("--out", default="signoff/ann_engine_1066_lp.sources.toml")
     arguments = parser.parse_args()
 
     die, straps = DEFAULT_DIE, {"VDD": [], "VSS": []}
@@ -75,7 +76,8 @@ def main():
     lines = [
         "# Written by signoff/bump_sources.py%s; do not edit." % (
             " from " + arguments.def_file if arguments.def_file else " from the planned die, to be regenerated from the floorplan's DEF"),
-        "# Die %.2f x %.2f um, bumps at %.0f um pitch per rail, %.0f um footprints on M9." % (die[0], die[1], PITCH, FOOTPRINT),
+        "# Die %.2f x %.2f um, one bump array at %.0f um pitch with VDD and VSS in a checkerboard, %.0f um footprints on M9." % (
+            die[0], die[1], PITCH, FOOTPRINT),
         "[power.sources]",
     ]
     counts = []
