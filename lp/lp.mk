@@ -88,7 +88,7 @@ lp-picture: $(LP_SRC)/patched
 lp-handoff: $(LP_SRC)/patched release12-lef
 	$(LP_CHECK_MAKE) handoff handoff-check
 
-include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk tools/lp_power.mk
+include tools/lp.mk tools/lp_unit.mk tools/lp_reset.mk tools/lp_power.mk tools/repair.mk
 
 # Timing of the placement with its gates placed, every mode at SS and FF
 .PHONY: lp-place-timing

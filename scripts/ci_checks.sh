@@ -50,7 +50,7 @@ partial() {
   signoff run "$@" && tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-# Release 1.4: the low-power revision's sources, with coverage and mutants
+# Release 1.5: the low-power revision's repaired sources, with coverage and mutants
 lp_bench() {
   passed sources &&
     partial lp_bench "$lp_config" --only lock,design,bench,coverage,mutants \
@@ -152,6 +152,7 @@ layout_pid=$!
 # Bench lane
 step lp_bench lp_bench
 step lp_unit make --no-print-directory lp-unit lp-unit-unpatched lp-unit-observe-mutant lp-reset-edges lp-reset-edges-mutant
+step repair_unrepaired make --no-print-directory repair-checks-unrepaired
 step grade_bench grade_bench
 step eco_unit make --no-print-directory eco-unit
 step eco_bench eco_bench
