@@ -438,7 +438,9 @@ the longest is 13.
    * - 5 to 12
      - Neighbors. Bits 32k+31:32k of beat j hold neighbor 8(j-5)+k. Words at or beyond n are ignored.
 
-A beat for a slot that has no request outstanding is accepted, dropped and flagged (``FLASH_UNEXPECTED``). A
+A slot's request is outstanding from the edge after the one at which it transfers at the port until the beat
+with ``flash_rsp_last`` for that slot transfers. A beat for a slot that has no request outstanding, a beat in
+the same edge as the slot's request included, is accepted, dropped and flagged (``FLASH_UNEXPECTED``). A
 record longer than 13 beats, or whose ``flash_rsp_last`` disagrees with n, is flagged (``FLASH_FORMAT``). The
 engine takes ``flash_rsp_last`` as the end of the record and uses min(n, 8 x neighbor beats received, 64)
 neighbors. A record shorter than 5 beats is flagged (``FLASH_FORMAT``), and the re-rank distance of its node is
@@ -449,8 +451,9 @@ Code port
 
 ``code_req_id`` is the ID of a node to be scored, the entry node first and then every neighbor that passes the
 filter. Responses come in request order. Byte s of ``code_rsp_data`` (bits 8s+7:8s) is the code of subspace s
-(0 to 15). A response with no request outstanding is accepted, dropped and flagged (``CODE_UNEXPECTED``). The
-engine keeps at most 36 requests outstanding.
+(0 to 15). A response answers the oldest request that transferred at an earlier edge and has no response yet. A
+response that transfers when there is no such request, one in the same edge as a request included, is accepted,
+dropped and flagged (``CODE_UNEXPECTED``). The engine keeps at most 36 requests outstanding.
 
 The PQ distance of a node is the sum over s of ``T[s][code[s]]``, 20 bits unsigned.
 
@@ -629,7 +632,7 @@ The values below are those of ``tap_ctrl``, which stays the reference for them.
      - done
    * -
      - 1
-     - running
+     - running: a run is under way or a start waits for one
    * -
      - 15:2
      - fail bits 13:0, read as 0 until done is set
@@ -640,7 +643,10 @@ The IDCODE value reads as ``0x10A4_E001`` until the manufacturer field is set.
 
 A BIST run goes as follows. Load MBIST_CTRL, shift in 1 and pass Update-DR. Load MBIST_STATUS and read it until
 done is 1. The macros passed if the fail bits are all 0. A start arrives in ``clk`` two or three ``clk`` cycles
-after the rising edge of ``tck`` that leaves Update-DR. A start while an earlier start is still crossing into
+after the rising edge of ``tck`` that leaves Update-DR. From that Update-DR until the run that it asked for has
+ended, MBIST_STATUS reads running 1, done 0 and fail bits 0, also while the start waits for the engine or for a
+run before it. Then it reads running 0, done 1 and that run's fail bits until the next start, so a read never
+shows the result of another run. A start while an earlier start is still crossing into
 ``clk`` is dropped. A run takes about 2,600 ``clk`` cycles, and the whole sequence including the TAP start and
 readout took 3,760 in the gate-level run on the final netlist.
 
@@ -687,7 +693,7 @@ reason the order is free.
        packet while the BIST runs.
    * - Two BIST starts
      - A start written while the previous one is still crossing is dropped. A start during a run waits for that run
-       to end.
+       to end, and the next run follows. Starts that wait together give one run.
    * - Result packet against the next query
      - They cannot meet. ``query_tready`` stays low until the last result beat has been accepted.
 

@@ -116,17 +116,19 @@ Units and rates
      - ``fetch_reorder``
      - Issues ``{slot, node ID}`` requests, up to 8 in flight. Writes each 256-bit return beat to row
        ``slot*16 + beat`` of four 128x64 1R1W SRAMs used side by side. A record has 13 beats at most (header,
-       4 vector beats and up to 8 neighbor beats). The read port serves two streams in issue order: vector rows
-       to re-rank, one row every 4 cycles, and neighbor rows to the filter.
+       4 vector beats and up to 8 neighbor beats). A slot takes beats from the edge after its request transfers
+       at the port until its last beat, and other beats are dropped as they transfer. The read port serves two
+       streams in issue order: vector rows to re-rank, one row every 4 cycles, and neighbor rows to the filter.
    * - Visited filter
      - ``visited_filter``
      - One test a cycle. A miss posts its write-back to a small buffer for its macro, which drains in a cycle
        when that macro is not read, and reads are forwarded from pending writes. Cleared in 256 cycles.
    * - PQ scorer
      - ``pq_scorer``
-     - Requests the 16-byte code of every passed neighbor, up to 36 outstanding. Table SRAM m is read at
-       ``code[2m]`` in one cycle and at ``code[2m+1]`` in the next, so eight lookups a cycle and one neighbor
-       every 2 cycles. The 16 entries sum to a 20-bit distance. From code arrival to candidate insert takes at
+     - Requests the 16-byte code of every passed neighbor, up to 36 outstanding. A response is matched against
+       the requests that have transferred at the port, as it transfers, and a stray one is dropped. Table SRAM
+       m is read at ``code[2m]`` in one cycle and at ``code[2m+1]`` in the next, so eight lookups a cycle and
+       one neighbor every 2 cycles. The 16 entries sum to a 20-bit distance. From code arrival to candidate insert takes at
        most 7 cycles.
    * - Candidate list
      - ``candidate_list``
@@ -1083,8 +1085,8 @@ reset of the sender alone flips the toggle.
      - Four-phase command from the Update-DR of ``MBIST_CTRL``
    * - BIST done, fail bits
      - ``clk``, ``tck``
-     - ``done`` through a two-flop synchronizer. The 14 fail bits are held once ``done`` is set, and ``done``
-       qualifies them.
+     - ``done`` and running through two-flop synchronizers. The 14 fail bits change only while ``done`` is low, and
+       the synchronized ``done`` qualifies them outside the TAP's own start handshake (section Memory BIST).
 
 Every error type has a pending bit in the core, set by its event and cleared when the status mirror takes a
 snapshot. The APB side sets the sticky bit of ``ERROR`` when a delivered snapshot carries it. ``RESULT_CUT`` has
@@ -1392,8 +1394,15 @@ macros take about 2,600 cycles, and with the TAP start and readout a full test t
 run on the final netlist, within the limit of 6,000.
 
 The BIST is started and read through the TAP. An Update-DR of ``MBIST_CTRL`` with bit 0 set sends a start to
-``clk``. The start is held until the engine is idle, and while the BIST runs the intake takes no query. When the
-run ends the done bit and the 14 fail bits are held and read through ``MBIST_STATUS``. A gate-level simulation
+``clk``. The start is held until the engine is idle and a run before it has ended, and while the BIST runs the
+intake takes no query. Starts that wait together give one run. When the run ends the done bit and the 14 fail
+bits are held and read through ``MBIST_STATUS``.
+
+What the TAP reads changes in a fixed order, so a read never shows the result of another run than the one last
+started. ``done`` falls as soon as a start is queued in ``clk``, the fail bits, which have no reset, change only
+at a run's start, after ``done`` has fallen, and at its end, in the edge at which ``done`` rises. The TAP shows
+running with no result from its own Update-DR until the start's handshake has returned to zero, which covers the
+cycles in which ``done`` is still crossing. The queued start also reads as running. A gate-level simulation
 of the BIST on the final netlist must pass.
 
 
