@@ -162,15 +162,15 @@ release-sums: final $(ECO_PNR)/final.gds
 grade-sum: grade-layout
 	@$(call check_sums,$(GRADE_FINAL)/final.odb.sum)
 
-# Release 1.4 with the release bars and its own checks beside it; the earlier
+# Release 1.5 with the release bars and its own checks beside it; the earlier
 # releases' sign-offs run again only where an input changed
 signoff: release-sums grade-sum views lp-layout eco-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	  { make --no-print-directory lp-own-checks lp-picture > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } & \
-	  signoff run $(LP_CONFIG) -j 8 --release --out $(BUILD)/signoff/$(TOP)_1066_lp 2>&1 | tee $(SIGNOFF_LOGS)/release_1_4.log; \
-	  tail -n 1 $(SIGNOFF_LOGS)/release_1_4.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  signoff run $(LP_CONFIG) -j 8 --release --out $(BUILD)/signoff/$(TOP)_1066_lp 2>&1 | tee $(SIGNOFF_LOGS)/release_1_5.log; \
+	  tail -n 1 $(SIGNOFF_LOGS)/release_1_5.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  $(call signoff_if_changed,$(TOP)_1066,--release); \
 	  $(call signoff_if_changed,$(TOP),--record); \
 	  $(call signoff_if_changed,$(TOP)_eco,--release); \

@@ -1,8 +1,9 @@
-# Release 1.4: the low-power revision of the 1066 MHz grade. It is built from
-# release 1.3's sources as make makes them: the grade's copy (build/g1066/src)
-# is copied again to build/lp/src, the patches in lp/ and the synthesis and
-# simulation patches in tools/ are applied there, and the copy's own make builds
-# the revision in build/lp/build. The clk period is set once, as clk_period_ps
+# Releases 1.4 and 1.5: the low-power revision of the 1066 MHz grade, with the
+# repairs of release 1.5. It is built from release 1.3's sources as make makes
+# them: the grade's copy (build/g1066/src) is copied again to build/lp/src, the
+# patches in lp/, the repairs in repair/ and the synthesis and simulation
+# patches in tools/ are applied there, and the copy's own make builds the
+# revision in build/lp/build. The clk period is set once, as clk_period_ps
 # in the revision's sign-off configuration.
 
 LP_CONFIG    := signoff/$(TOP)_1066_lp.toml
@@ -71,7 +72,7 @@ lp-check-floorplan: $(LP_SRC)/patched
 	python3 scripts/check_floorplan.py --def $(LP_FINAL)/final.def --routed --flow $(LP_SRC)/flow
 
 lp-own-checks: $(LP_SRC)/patched release12-lef
-	status=0; $(MAKE) --no-print-directory lp-check-floorplan lp-clock-report || status=1; \
+	status=0; $(MAKE) --no-print-directory lp-check-floorplan lp-clock-report repair-checks-unrepaired || status=1; \
 	  $(LP_CHECK_MAKE) -k -j $(LP_JOBS) $(filter-out lp-clock-report lp-check-xprop,$(LP_OWN_CHECKS)) || status=1; \
 	  $(MAKE) --no-print-directory lp-check-xprop || status=1; exit $$status
 

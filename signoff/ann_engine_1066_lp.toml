@@ -1,7 +1,8 @@
-# Sign-off configuration of release 1.4, the low-power revision of the 1066 MHz
-# grade: release 1.3's function with register clock gating, laid out afresh with
-# clk at 937.5 ps in release 1.2's footprint. The limits are the revision's
-# locked file: the grade's, and the power goal.
+# Sign-off configuration of release 1.5, the low-power revision of the 1066 MHz
+# grade with its port, BIST and register repairs: release 1.3's function with
+# register clock gating, laid out afresh with clk at 937.5 ps in release 1.2's
+# footprint. The limits are the revision's locked file: the grade's, and the
+# power goal. The bump map is the revision's own, one array at the 50 um pitch.
 include = ["signoff/ann_engine_1066_lp.limits.toml", "signoff/ann_engine_1066_lp.sources.toml"]
 design = "build/lp/src/design.signoff.json"
 
