@@ -215,7 +215,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 # scan_out is strobed only in shift, where clk and pclk are one tester clock.
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.apb_prdata"]
+from = ["u_apb_regs.apb_pslverr"]
 to = ["scan_out"]
 reason = "end of a scan chain on a pclk register; scan_out is strobed only in shift, where clk and pclk come from one tester clock"
 
