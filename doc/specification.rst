@@ -117,7 +117,9 @@ Units and rates
      - Issues ``{slot, node ID}`` requests, up to 8 in flight. Writes each 256-bit return beat to row
        ``slot*16 + beat`` of four 128x64 1R1W SRAMs used side by side. A record has 13 beats at most (header,
        4 vector beats and up to 8 neighbor beats). A slot takes beats from the edge after its request transfers
-       at the port until its last beat, and other beats are dropped as they transfer. The read port serves two
+       at the port until its last beat, and other beats are dropped as they transfer. Beats past the 13th are
+       not stored, and a record is judged at its last beat: one longer than 13 beats, whatever its header's n,
+       or of another length than n gives, sets ``FLASH_FORMAT``. The read port serves two
        streams in issue order: vector rows to re-rank, one row every 4 cycles, and neighbor rows to the filter.
    * - Visited filter
      - ``visited_filter``
