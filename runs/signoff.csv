@@ -46,19 +46,19 @@ ann_engine_1066_lp,bench_idle_start_ns,13711.3
 ann_engine_1066_lp,bench_neighbor_interval_cycles,1.998
 ann_engine_1066_lp,bench_rerank_interval_cycles,15.958
 ann_engine_1066_lp,bench_visited_fraction,0.19
-ann_engine_1066_lp,cell_area_um2,9547.42
+ann_engine_1066_lp,cell_area_um2,9542.96
 ann_engine_1066_lp,core_area_um2,27739.9
 ann_engine_1066_lp,die_area_um2,29227.1
-ann_engine_1066_lp,excepted_endpoints,1836
+ann_engine_1066_lp,excepted_endpoints,1846
 ann_engine_1066_lp,exceptions,23
-ann_engine_1066_lp,hold_slack_ns,0.010219
+ann_engine_1066_lp,hold_slack_ns,0.010003
 ann_engine_1066_lp,max_delays_ns,1
 ann_engine_1066_lp,period_ns,0.9375
-ann_engine_1066_lp,power_mw,39.3369
-ann_engine_1066_lp,setup_slack_ns,0.017819
-ann_engine_1066_lp,synth_cells,44629
-ann_engine_1066_lp,timed_endpoints,130949
-ann_engine_1066_lp,wire_length_um,385397
+ann_engine_1066_lp,power_mw,39.1624
+ann_engine_1066_lp,setup_slack_ns,0.013853
+ann_engine_1066_lp,synth_cells,44737
+ann_engine_1066_lp,timed_endpoints,131099
+ann_engine_1066_lp,wire_length_um,384716
 ann_engine_eco,bench_busy_end_ns,9160
 ann_engine_eco,bench_busy_start_ns,3788
 ann_engine_eco,bench_idle_end_ns,17691.3

@@ -129,6 +129,17 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
+# A chain may end on a pclk register: here the last flops of two chains, one of
+# them a word of the configuration mirror's held data. Its scan_out is strobed
+# only in shift, where clk and pclk are one tester clock. This entry comes first,
+# because the first entry that matches takes a crossing, and the mirror's own
+# entry below would take this one too.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_pslverr", "u_config_tx.held_data[5]"]
+to = ["scan_out"]
+reason = "end of a scan chain on a pclk register; scan_out is strobed only in shift, where clk and pclk come from one tester clock"
+
 # Raw resets in test
 [[crossing]]
 scheme = "other"
@@ -210,14 +221,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
-
-# A chain may end on a pclk register, here the last flop of one chain. Its
-# scan_out is strobed only in shift, where clk and pclk are one tester clock.
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.apb_pslverr"]
-to = ["scan_out"]
-reason = "end of a scan chain on a pclk register; scan_out is strobed only in shift, where clk and pclk come from one tester clock"
 
 # Allowed structure
 [[allow]]
