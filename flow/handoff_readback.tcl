@@ -60,6 +60,62 @@ proc sdc_commands {file} {
   }]
 }
 
+# Input pins that a constant on a driver reaches through buffers and inverters,
+# each with the value it gets there and its cell
+proc constant_loads {driver value} {
+  if {[sta::object_type $driver] eq "Port"} {
+    set net [get_nets [get_full_name $driver]]
+  } else {
+    set net [get_nets -of_objects $driver]
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set instance [get_cells -of_objects $pin]
+    set cell [get_property $instance ref_name]
+    set output [get_pins -of_objects $instance -filter "direction == output"]
+    if {[regexp {^(BUF|HB)} $cell] && [llength $output] == 1} {
+      lappend loads {*}[constant_loads $output $value]
+    } elseif {[regexp {^INV} $cell] && [llength $output] == 1} {
+      lappend loads {*}[constant_loads $output [expr {1 - $value}]]
+    } else {
+      lappend loads [list $pin $value $cell]
+    }
+  }
+  return $loads
+}
+
+# OpenSTA passes no clock edge through a clock gate whose enable the case
+# analysis holds, even where it holds it open and the gate passes every edge.
+# So a port constant that holds a gate open is set on the port's loads instead,
+# through buffers and inverters, with the enables of the gates that it holds
+# open left out. Returns how many enables were left out.
+proc free_open_gates {commands} {
+  set freed 0
+  foreach command $commands {
+    if {![regexp {^set_case_analysis (0|1) \[get_ports \{?([^\]\}]+)\}?\]$} $command -> value name]} {
+      continue
+    }
+    set port [get_ports $name]
+    set loads [constant_loads $port $value]
+    set open [lmap load $loads {
+      lassign $load pin held cell
+      expr {[regexp {^ICG} $cell] && [string match */ENA [get_full_name $pin]] && $held == 1 ? $pin : [continue]}
+    }]
+    if {![llength $open]} {
+      continue
+    }
+    unset_case_analysis $port
+    foreach load $loads {
+      lassign $load pin held cell
+      if {[lsearch -exact $open $pin] < 0} {
+        set_case_analysis $held $pin
+      }
+    }
+    incr freed [llength $open]
+  }
+  return $freed
+}
+
 # The clock and edge of each port's delays in a resolved SDC, as a dict of
 # port to a list of {direction clock edge}
 proc delay_clocks {commands} {
@@ -441,6 +497,7 @@ switch $::env(READBACK_STEP) {
     }]
     write_text $check_dir/flat_${mode}_$corner.sdc [join $kept \n]\n
     read_constraints $check_dir/flat_${mode}_$corner.sdc
+    puts "readback: [free_open_gates $kept] clock gate enables held open by the case analysis left free"
     set clocks [delay_clocks $commands]
     port_constraints $clocks
 
