@@ -126,19 +126,19 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 0.7 V typical. The abstract has their pins on M8 and M9, where the mesh
 carries 1.6 um straps of each rail every 8 um, upright on M9 and across on M8. Below the mesh the grid goes down
-through straps on M7, M6 and M5 to the followpins on M1 and M2. The grid is made for bumps of each rail at a 50 um
-pitch both ways, with a 16 um footprint on M9 and rows of ``VDD`` and ``VSS`` bumps alternating 25 um apart, as the
-run record "Bump mesh and static IR drop" describes. The IR analysis feeds each rail at the straps under these
-footprints.
+through straps on M7, M6 and M5 to the followpins on M1 and M2. The block takes one bump array at the 50 um
+pitch both ways: 4 by 3 sites centred on the die, ``VDD`` and ``VSS`` in a checkerboard, six bumps of each rail,
+each with a 16 um footprint on M9. The IR analysis feeds each rail at the two straps of that rail under each
+footprint, at three points along each (``signoff/bump_sources.py``). The centres are:
 
-====  =====  =====================  ===================
-Rail  Bumps  x (um)                 y (um)
-====  =====  =====================  ===================
-VDD   12     29.1, 79.1, 129.1,     20.2, 70.2, 120.2
-             179.1
-VSS   8      29.1, 79.1, 129.1,     45.2, 95.2
-             179.1
-====  =====  =====================  ===================
+====  =====  ==========================================================================
+Rail  Bumps  Centres, x and y (um)
+====  =====  ==========================================================================
+VDD   6      (29.1, 20.2), (129.1, 20.2), (79.1, 70.2), (179.1, 70.2), (29.1, 120.2),
+             (129.1, 120.2)
+VSS   6      (79.1, 20.2), (179.1, 20.2), (29.1, 70.2), (129.1, 70.2), (79.1, 120.2),
+             (179.1, 120.2)
+====  =====  ==========================================================================
 
 Power is taken at TT with extracted parasitics and each macro at its stated figure for one access a cycle. The 14
 macros make 23.0 mW of it, an estimate. Idle takes them at zero, because their clocks are gated.
@@ -150,16 +150,22 @@ Sustained search                    50.6 mW (27.6 mW of cells)                  
 Sustained search, own comparison    51.2 mW (28.2 mW of cells)                      ``make check-power``
 Idle (no query, APB alive)          1.12 mW, 3.95% of the cells at full load        ``make check-power``
 Scan shift at 100 MHz, random fill  8.3 mW                                          ``make check-power``
-Static drop at search power         ``VDD`` 1.32% (9.3 mV), ``VSS`` 1.32% (9.2 mV)  sign-off ``ir``
+Static drop at search power         see below                                       sign-off ``ir``
 ==================================  ==============================================  ======================
 
 Sign-off takes the power and the drop over the sustained search window of the workload, as the run record "Static
 IR drop at the sustained search power" describes, together with the difference between the two search figures.
 
 The block's drop budget is 3% on each rail at 1.25 times its workload power, counted from the bump footprints down
-to the cells, which is 2.4% at the workload's own power. The block takes 1.32% on each rail, 55% of that budget,
-so 1.35% of the supply at 1.25 times the workload power is left for the chip grid and package up to the bumps.
-That share has to be budgeted at chip level, since the two drops add.
+to the cells, which is 2.4% at the workload's own power. Release 1.5 (section Low-power revision) takes
+1.30% at its workload power on its worse rail, so 3% - 1.25 x 1.30% = 1.37% of the supply at
+1.25 times the workload power is left for the chip grid and package up to the bumps. That share has to be budgeted
+at chip level, since the two drops add.
+
+Releases 1.0 to 1.4 were signed off with a denser map: rows of ``VDD`` and ``VSS`` bumps alternating 25 um apart,
+12 ``VDD`` and 8 ``VSS`` bumps, so that neighbouring bumps were 25 um apart, closer than the 50 um pitch allows.
+Their drop figures (1.32% on each rail for releases 1.0 to 1.2, 1.46% on ``VSS`` and 1.31% on ``VDD`` for release
+1.3, 1.00% for release 1.4) rest on that map and hold only for it.
 
 
 Test
@@ -314,7 +320,7 @@ Figure of the routed layout                         Value                    Sou
 ``clk`` insertion delay at SS (limit 350 ps)        258.5 ps                 clock report
 ``clk`` skew at SS (limit 80 ps)                    41.0 ps                  clock report
 Sustained search power at TT                        53.9 mW                  sign-off ``power``
-Static drop at search power (limit 2.4%)            1.46% on VSS, 1.31% VDD  sign-off ``ir``
+Static drop at search power (limit 2.4%)            1.46% on VSS, 1.31% VDD  sign-off ``ir``, earlier map
 ==================================================  =======================  =====================
 
 ``make grade-handoff`` builds the views of the grade under ``build/g1066/build/handoff/`` from its routed layout
@@ -334,3 +340,20 @@ grade 1066 MHz holds for it. An integrator sees nothing different at the ports: 
 reset minimums and the reset behaviour at each port are those of the grade. The goal for its power in sustained
 search at TT is at most 46.0 mW, against 53.9 mW for release 1.3, with the macros unchanged at 24.5 mW. The chip
 times the revision with its own timing models and SDC, never with those of the grade.
+
+Release 1.5 is release 1.4 with six rules of the interface document repaired: stray code responses and flash
+beats are judged at the edge at which they transfer at the port (sections Code port and Flash return), a flash
+record longer than 13 beats sets ``FLASH_FORMAT`` whatever its n, a BIST start during a run is kept until the run
+ends and ``MBIST_STATUS`` reads only the last started run's result (section TAP), and unaligned APB addresses are
+unmapped (section APB registers). Its pins, ``clk`` period, resets and footprint are release 1.4's; the chip sees
+the repaired behaviour at those ports and nothing else. Its views are built under ``build/lp/build/handoff/`` by
+``make lp-handoff``, as for the grade. The drop figures below rest on the bump array of section Power.
+
+==================================================  ===========================  ===============================
+Figure of release 1.5's routed layout               Value                        Source
+==================================================  ===========================  ===============================
+``clk`` insertion delay at SS (limit 350 ps)        286.3 ps over every sink     clock report, clocks alone
+``clk`` skew at SS (limit 80 ps)                    59.3 ps                      clock report, clocks alone
+Sustained search power at TT (goal at most 46 mW)   39.2 mW (cells 14.6 mW)      sign-off ``power``
+Static drop at search power (limit 2.4%)            1.30% on VSS, 1.27% on VDD   sign-off ``ir``, one 50 um array
+==================================================  ===========================  ===============================

@@ -1314,8 +1314,10 @@ Power grid and IR drop
 ======================
 
 VDD and VSS use followpins on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 under bumps at a
-50 um pitch. The footprint of each bump on the M9 straps is a source for the IR analysis. Signals stay on M1 to
-M7.
+50 um pitch. The bumps form one array at that pitch both ways, 4 by 3 sites centred on the 208.17 x 140.40 um
+die, with VDD and VSS in a checkerboard, six bumps of each rail. Each bump's 16 um footprint covers two M9 straps
+of its rail, and three points along each of them are the rail's sources for the IR analysis, 36 a rail. Signals
+stay on M1 to M7.
 
 The static drop must be at most 3% on each rail at 1.25 times the greater of two powers: sustained search and
 scan shift with random fill. Drop is linear in current, so the limit at the workload's own power is
@@ -1331,7 +1333,12 @@ as well would count every macro about three times. The flow therefore
 makes a run-time copy of each macro Liberty without power tables, and each macro counts exactly its stated
 figure. The row of table SRAMs (about 12 mW in 100 x 42 um) is the densest load. The M8 and M9 mesh carries
 1.6 um straps of each rail every 8 um over the whole die, so the table row is covered as densely as any other
-region, and each 16 um bump footprint lies on two or three straps of its rail.
+region, and each 16 um bump footprint lies on two straps of its rail.
+
+With this array, release 1.5's sign-off gives a drop of 1.30% on VSS and 1.27% on VDD at its workload power,
+against 2.4%, with the grid unchanged (development sign-off of the layout ``8d6bfc97``). Releases 1.0 to 1.4
+were signed off with a denser map that put rows of VDD and VSS bumps 25 um apart, which the 50 um pitch does not
+allow, and their drop figures hold only for that map.
 
 
 Test

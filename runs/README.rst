@@ -28,6 +28,7 @@ g1066_released_pins    final       +6.2       0.0        +9.9      none         
 lp_first               final       -92.9      -3.0       +10.1     none                 0      14645 (53%)
 lp_tree_modes          final       +10.6      0.0        +10.4     none                 0      14645 (53%)
 lp_slew_margin         final       +10.6      0.0        +10.4     none                 0      14645 (53%)
+repair_15              final       +11.4      0.0        +10.2     2, absorbed          0      14691 (53%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
 From ``route_scan_budgets`` on, WNS is the flow's own func setup at SS after
@@ -68,4 +69,6 @@ given where the grade's placement came from the copy's own stage.
 The ``lp_*`` rows are release 1.4, the low-power revision (``lp_1066.rst``),
 timed as the ``g1066_*`` rows: the worst at-speed mode at SS (``capture`` in
 ``lp_first``, where ``func`` had +7.7 ps) and hold at FF, one mode and corner a
-session. Area is the placer's after the clock tree.
+session. Area is the placer's after the clock tree. The ``repair_15`` row is
+release 1.5, the revision with its repairs (``repair_15.rst``), timed the same
+way; its overflow is that of global route, which detailed routing absorbed.
