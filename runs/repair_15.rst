@@ -195,3 +195,36 @@ and leaves out the enables of the gates that it holds open (20 in ``shift`` and
 ``make lp-handoff`` then read back all twelve models: each agrees with the flat
 timing (worst 2.6 ps, ``apb_pwdata[4]`` in ``capture``), and the LEF's pins
 equal release 1.2's.
+
+Release run
+-----------
+
+``make signoff`` ran in a clean clone of commit ``9346d49`` with an empty build
+folder of its own and the pinned 8 threads, one command, in 71 min 56 s. It
+rebuilt the layouts of releases 1.1, 1.2 and 1.3 to their recorded sums
+(``9c39c042``, ``78792c41``, ``b622d207``) and release 1.5's to ``8d6bfc97``, the
+development layout, with ``final.def`` byte for byte the same. The sign-off
+with the release bars ended::
+
+  PASS  crossings    22 of 22 items passed, 321 s
+  PASS  ir           2 of 2 items passed, 1428 s
+  PASS  mutants      2 of 2 items passed, 1511 s
+  PASS  faults       1 of 1 items passed, 143 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS ann_engine_1066_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+with ``drop/VDD`` 1.2699% (8.89 mV) and ``drop/VSS`` 1.3011% (9.11 mV), power
+39.16 mW, setup +13.9 ps and hold +10.0 ps, as in development. The sign-offs
+of the grade, release 1.1 and the ECO were not run again, since every input
+hashed as at their recorded passes. The own checks beside it ended with status
+0, with the figures of the development build (``FLOORPLAN OPEN`` on the listed
+utilization, clock report 286.3 / 59.3 ps, scan 891 to 892, MBIST 4,008
+cycles, SLVT 0.88%, idle 7.80%, 2,781 patterns at 85.37%, ``CAPTURE CHECKS
+PASS``, margin 717 ps, twelve models read back with the worst at 2.6 ps, LEF
+pins equal, both four-state starts passed, the six must-fail runs failed as they
+must). The wrapper around that run did not keep make's exit status; its
+recipe exits non-zero only on a sign-off or own check that failed, and none
+did. The input hash of the pass is recorded (``6041b4ff``,
+``runs/signoff_inputs.txt``). The commits after ``9346d49`` change documents,
+the run records and the wording of the pending row, which no check's verdict
+reads.
