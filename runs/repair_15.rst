@@ -20,7 +20,7 @@ up by one. The scorer now keeps a count of requests that transferred at the
 port, marks a response as stray at the edge it transfers when none is left, and
 carries the mark through the skid buffer with the code.
 
-Stray flash beats. Fetch opened a slot when the issue entered the request skid
+Stray flash beats. Fetch opened a slot when the request entered the request skid
 buffer and judged beats after the return skid buffer. Beats for a slot whose
 request still waited at the port became its record, and the real record was
 dropped. A slot now opens at the edge after its request transfers at the port
@@ -228,3 +228,20 @@ did. The input hash of the pass is recorded (``6041b4ff``,
 ``runs/signoff_inputs.txt``). The commits after ``9346d49`` change documents,
 the run records and the wording of the pending row, which no check's verdict
 reads.
+
+Release run of the tagged commit
+--------------------------------
+
+``make signoff`` ran again in a fresh clone of commit ``fa04fe3`` (tag
+``v1.5``: the run record and README of the run above, the recorded input hash
+and the pending row's wording), with an empty build folder of its own and the
+pinned 8 threads, as one command. It ended with exit 0 after 4,322 s. The
+layouts of releases 1.1, 1.2 and 1.3 matched their recorded sums, release 1.5's
+was ``8d6bfc97`` again, the sign-off with the release bars ended ``SIGNOFF PASS
+ann_engine_1066_lp: 31 passed`` with record 22 of 22 and the same figures
+(39.16 mW, drop 1.3011%, setup +13.9 ps, hold +10.0 ps, 44,737 cells), the
+three earlier sign-offs were not run again (inputs as recorded), and the own
+checks ended with status 0 and the same figures. The hand-off read-back's
+seen-to-fail runs (``handoff-check-bad``: a moved and a missing arc of the
+``func`` model at SS) still fail as they must with the freed clock gates, in
+the development build.
