@@ -28,6 +28,7 @@ g1066_released_pins    final       +6.2       0.0        +9.9      none         
 lp_first               final       -92.9      -3.0       +10.1     none                 0      14645 (53%)
 lp_tree_modes          final       +10.6      0.0        +10.4     none                 0      14645 (53%)
 lp_slew_margin         final       +10.6      0.0        +10.4     none                 0      14645 (53%)
+repair_15_first        final       +2.9       0.0        +10.0     not kept             n/a    not kept
 repair_15              final       +11.4      0.0        +10.2     2, absorbed          0      14691 (53%)
 =====================  ==========  =========  =========  ========  ===================  =====  ===============
 
@@ -69,6 +70,9 @@ given where the grade's placement came from the copy's own stage.
 The ``lp_*`` rows are release 1.4, the low-power revision (``lp_1066.rst``),
 timed as the ``g1066_*`` rows: the worst at-speed mode at SS (``capture`` in
 ``lp_first``, where ``func`` had +7.7 ps) and hold at FF, one mode and corner a
-session. Area is the placer's after the clock tree. The ``repair_15`` row is
+session. Area is the placer's after the clock tree. The ``repair_15`` rows are
 release 1.5, the revision with its repairs (``repair_15.rst``), timed the same
 way; its overflow is that of global route, which detailed routing absorbed.
+``repair_15_first`` is the layout ``6a5db66d`` of the same flow before the
+record-length repair, whose partial sign-offs found the renamed chain-end
+register; its build was not kept, so only its timing is given.
