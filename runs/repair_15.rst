@@ -245,3 +245,9 @@ checks ended with status 0 and the same figures. The hand-off read-back's
 seen-to-fail runs (``handoff-check-bad``: a moved and a missing arc of the
 ``func`` model at SS) still fail as they must with the freed clock gates, in
 the development build.
+
+After the tag, one comment of the testbench's patch was reworded (the unaligned
+APB check's first write); the bench's code is unchanged, and its twelve runs and
+the six must-fail runs gave the same verdicts again. The recorded input hash
+(``6041b4ff``) is that of the tagged commit's pass; since the bench is among the
+sign-off's inputs, the hash of later commits differs from it.
